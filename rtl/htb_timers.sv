@@ -20,4 +20,95 @@ module htb_timers #(
   output logic [NUM_LINKS-1:0] link_candidate
 );
 
+  localparam int PORTS = 8;
+  localparam int LINKS_PER_PORT = NUM_LINKS / PORTS;
+
+  // time base
+  logic [31:0] base_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_time <= '0;
+    end else if (time_load_valid) begin
+      base_time <= time_load_value;
+    end else begin
+      base_time <= base_time + 32'd1;
+    end
+  end
+
+  assign now = base_time;
+
+  // Each port compares against its own copy of the low 21 bits, which
+  // count in step with the time base. Synthesis must keep the copies
+  // apart, because one register cannot drive all the comparators.
+  logic [PORTS-1:0][20:0] port_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_time <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (time_load_valid) begin
+          port_time[port] <= time_load_value[20:0];
+        end else begin
+          port_time[port] <= port_time[port] + 21'd1;
+        end
+      end
+    end
+  end
+
+  // per-link timers and flags
+  logic [NUM_LINKS-1:0] eligible;
+  logic [NUM_LINKS-1:0] in_flight;
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    localparam int PORT = link / LINKS_PER_PORT;
+
+    logic        write_hit;
+    logic        win_hit;
+    logic        timer_clk;
+    logic [20:0] timer;
+    logic [20:0] distance;
+
+    assign write_hit = timer_write_valid && timer_write_link == 9'(link);
+    assign win_hit = win_valid && win_link == 9'(link);
+
+    htb_clock_gate u_timer_gate (
+      .clk       (clk),
+      .enable    (write_hit),
+      .scan_en   (scan_en),
+      .gated_clk (timer_clk)
+    );
+
+    // no reset, because the eligible flag covers the timer until its first write
+    always_ff @(posedge timer_clk) begin
+      timer <= timer_write_time;
+    end
+
+    // a time in the past half of the 21-bit circle has been reached
+    assign distance = port_time[PORT] - timer;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        eligible[link] <= 1'b1;
+      end else if (write_hit) begin
+        eligible[link] <= 1'b0;
+      end else if (distance < 21'h100000) begin
+        eligible[link] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_flight[link] <= 1'b0;
+      end else if (win_hit) begin
+        in_flight[link] <= 1'b1;
+      end else if (write_hit) begin
+        in_flight[link] <= 1'b0;
+      end
+    end
+  end
+
+  assign link_candidate = link_nonempty & eligible & ~in_flight;
+
 endmodule
