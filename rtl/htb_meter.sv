@@ -1,0 +1,368 @@
+module htb_meter (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              phase_a,
+  input  logic              sweep_active,
+  input  logic [7:0]        sweep_row,
+  input  logic              init_done,
+  input  logic [31:0]       now,
+
+  input  logic [9:1]        stage_valid,
+  input  logic [9:1]        stage_metered,
+  input  logic [9:1][8:0]   stage_flow,
+  input  logic [14:0]       wire_size,
+
+  input  logic [16*20-1:0]  profile_cir,
+  input  logic [16*20-1:0]  profile_pir,
+  input  logic [16*16-1:0]  profile_cbs,
+  input  logic [16*16-1:0]  profile_pbs,
+
+  input  logic              cfg_fm_req,
+  input  logic              cfg_fm_write,
+  input  logic [8:0]        cfg_fm_index,
+  input  logic [63:0]       cfg_fm_wdata,
+  input  logic [7:0]        cfg_fm_mask,
+  output logic              cfg_fm_done,
+  output logic [63:0]       cfg_fm_rdata,
+
+  output logic              red,
+  output logic              yellow
+);
+
+  // table ports
+  logic [1:0]       rw_enable;
+  logic             rw_write;
+  logic [7:0]       rw_mask;
+  logic [7:0]       rw_address;
+  logic [63:0]      rw_write_data;
+  logic [1:0][63:0] rw_read_data;
+  logic [1:0]       read_enable;
+  logic [1:0][63:0] read_data;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      htb_sram u_sram (
+        .clk           (clk),
+        .rw_enable     (rw_enable[bank]),
+        .rw_write      (rw_write),
+        .rw_mask       (rw_mask[4*half +: 4]),
+        .rw_address    (rw_address),
+        .rw_write_data (rw_write_data[32*half +: 32]),
+        .rw_read_data  (rw_read_data[bank][32*half +: 32]),
+        .read_enable   (read_enable[bank]),
+        .read_address  (stage_flow[1][7:0]),
+        .read_data     (read_data[bank][32*half +: 32])
+      );
+    end
+  end
+
+  // traffic read in cycle 1
+  assign read_enable[0] = stage_valid[1] && stage_metered[1] && !stage_flow[1][8];
+  assign read_enable[1] = stage_valid[1] && stage_metered[1] && stage_flow[1][8];
+
+  // configuration access on port 0 in phase b
+  logic       cfg_busy;
+  logic       cfg_issue;
+  logic [2:1] cfg_stage;
+
+  assign cfg_issue = cfg_fm_req && !cfg_busy && init_done && !phase_a;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_busy <= 1'b0;
+      cfg_stage <= '0;
+    end else begin
+      cfg_stage <= {cfg_stage[1], cfg_issue};
+      if (cfg_issue)
+        cfg_busy <= 1'b1;
+      else if (cfg_stage[2])
+        cfg_busy <= 1'b0;
+    end
+  end
+
+  // time of each descriptor, fixed in cycle 3
+  logic [7:4][17:0] stage_time;
+  logic [17:0]      time_now;
+
+  assign time_now = now[23:6];
+
+  always_ff @(posedge clk) begin
+    stage_time <= {stage_time[6:4], time_now};
+  end
+
+  // write-back of the state bytes in cycle 6
+  logic        writeback;
+  logic [19:0] post_committed;
+  logic [19:0] post_peak;
+  logic [17:0] writeback_time;
+  logic [63:0] writeback_word;
+
+  assign writeback = stage_valid[6] && stage_metered[6];
+  assign writeback_time = stage_time[6];
+  assign writeback_word = {8'd0, writeback_time[15:12], post_peak,
+                           writeback_time[11:0], post_committed};
+
+  always_comb begin
+    rw_enable = '0;
+    rw_write = 1'b0;
+    rw_mask = '0;
+    rw_address = '0;
+    rw_write_data = '0;
+    if (sweep_active) begin
+      rw_enable = 2'b11;
+      rw_write = 1'b1;
+      rw_mask = 8'hff;
+      rw_address = sweep_row;
+    end else if (phase_a) begin
+      rw_enable[stage_flow[6][8]] = writeback;
+      rw_write = 1'b1;
+      rw_mask = 8'h7f;
+      rw_address = stage_flow[6][7:0];
+      rw_write_data = writeback_word;
+    end else begin
+      rw_enable[cfg_fm_index[8]] = cfg_issue;
+      rw_write = cfg_fm_write;
+      rw_mask = cfg_fm_mask;
+      rw_address = cfg_fm_index[7:0];
+      rw_write_data = cfg_fm_wdata;
+    end
+  end
+
+  // configuration read data
+  logic [1:0][7:0] cfg_profile_raw;
+  logic            cfg_bank;
+
+  always_ff @(posedge clk) begin
+    if (cfg_issue)
+      cfg_bank <= cfg_fm_index[8];
+    cfg_profile_raw[0] <= rw_read_data[0][63:56];
+    cfg_profile_raw[1] <= rw_read_data[1][63:56];
+  end
+
+  assign cfg_fm_done = cfg_stage[2];
+  assign cfg_fm_rdata = {cfg_profile_raw[cfg_bank], 56'd0};
+
+  // same-row bypass
+  // A configuration write on port 0 in the cycle of a traffic read on
+  // port 1 leaves that read undefined, so the written bytes are taken from
+  // the write data. The data stays on cfg_fm_wdata until done.
+  logic [7:0] bypass_mask_2;
+  logic [7:0] bypass_mask_3;
+
+  always_ff @(posedge clk) begin
+    if (cfg_issue && cfg_fm_write && cfg_fm_index == stage_flow[1])
+      bypass_mask_2 <= cfg_fm_mask;
+    else
+      bypass_mask_2 <= '0;
+    bypass_mask_3 <= bypass_mask_2;
+  end
+
+  // cycle 2: raw words
+  logic [1:0][63:0] raw_word;
+
+  always_ff @(posedge clk) begin
+    raw_word <= read_data;
+  end
+
+  // age tags
+  // A tag holds the epoch of its flow's last write-back and an old bit.
+  // The old bit is set once the epoch has moved on by two, because the
+  // time stamp alone can no longer tell how long the flow was idle.
+  logic [511:0]      tag_old;
+  logic [511:0][1:0] tag_epoch;
+  logic [1:0]        last_epoch;
+  logic              epoch_changed;
+
+  logic [511:0]      tag_stale;
+
+  assign epoch_changed = now[23:22] != last_epoch;
+
+  always_comb begin
+    for (int flow = 0; flow < 512; flow++) begin
+      logic [1:0] age;
+      age = now[23:22] - tag_epoch[flow];
+      tag_stale[flow] = age[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_epoch <= '0;
+      tag_old <= '1;
+      tag_epoch <= '0;
+    end else begin
+      last_epoch <= now[23:22];
+      for (int flow = 0; flow < 512; flow++) begin
+        if (writeback && stage_flow[6] == 9'(flow)) begin
+          tag_old[flow] <= 1'b0;
+          tag_epoch[flow] <= writeback_time[17:16];
+        end else if (epoch_changed && tag_stale[flow]) begin
+          tag_old[flow] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic       tag_old_3;
+  logic [1:0] tag_epoch_3;
+
+  always_ff @(posedge clk) begin
+    tag_old_3 <= tag_old[stage_flow[2]];
+    tag_epoch_3 <= tag_epoch[stage_flow[2]];
+  end
+
+  // forwarding from the same flow two and four cycles ahead
+  logic [5:3] forward_near;
+  logic [5:3] forward_far;
+
+  always_ff @(posedge clk) begin
+    forward_near[3] <= stage_valid[4] && stage_metered[4] && stage_flow[4] == stage_flow[2];
+    forward_far[3] <= stage_valid[6] && stage_metered[6] && stage_flow[6] == stage_flow[2];
+    forward_near[5:4] <= forward_near[4:3];
+    forward_far[5:4] <= forward_far[4:3];
+  end
+
+  // cycle 3: bank select, elapsed time, profile
+  logic [63:0] word;
+  logic [15:0] table_stamp;
+  logic [17:0] last_time;
+  logic [17:0] elapsed;
+  logic [3:0]  profile;
+  logic        old_3;
+
+  always_comb begin
+    word = raw_word[stage_flow[3][8]];
+    for (int i = 0; i < 8; i++)
+      if (bypass_mask_3[i])
+        word[8*i +: 8] = cfg_fm_wdata[8*i +: 8];
+  end
+
+  assign table_stamp = {word[55:52], word[31:24], word[23:20]};
+  assign profile = word[59:56];
+
+  always_comb begin
+    old_3 = 1'b0;
+    if (forward_near[3])
+      last_time = stage_time[5];
+    else if (forward_far[3])
+      last_time = stage_time[7];
+    else begin
+      last_time = {tag_epoch_3, table_stamp};
+      old_3 = tag_old_3;
+    end
+  end
+
+  assign elapsed = time_now - last_time;
+
+  logic        old_4;
+  logic [16:0] elapsed_4;
+  logic [19:0] committed_rate;
+  logic [19:0] peak_rate;
+  logic [15:0] committed_burst_4;
+  logic [15:0] peak_burst_4;
+  logic [19:0] table_committed_4;
+  logic [19:0] table_peak_4;
+
+  // Elapsed time is clamped at one epoch (65,536 ticks), where a burst
+  // that fills within an epoch is already full, to keep the products short.
+  always_ff @(posedge clk) begin
+    old_4 <= old_3;
+    elapsed_4 <= (elapsed[17:16] != 2'd0) ? 17'h10000 : {1'b0, elapsed[15:0]};
+    committed_rate <= profile_cir[20*profile +: 20];
+    peak_rate <= profile_pir[20*profile +: 20];
+    committed_burst_4 <= profile_cbs[16*profile +: 16];
+    peak_burst_4 <= profile_pbs[16*profile +: 16];
+    table_committed_4 <= word[19:0];
+    table_peak_4 <= word[51:32];
+  end
+
+  // cycle 4: refill
+  logic [36:0] committed_product;
+  logic [36:0] peak_product;
+
+  assign committed_product = 37'(committed_rate) * 37'(elapsed_4);
+  assign peak_product = 37'(peak_rate) * 37'(elapsed_4);
+
+  function automatic logic [20:0] saturate(input logic [36:0] product, input logic old);
+    if (old || product[36:29] != 8'd0)
+      return '1;
+    return product[28:8];
+  endfunction
+
+  logic [20:0] committed_refill;
+  logic [20:0] peak_refill;
+  logic [15:0] committed_burst_5;
+  logic [15:0] peak_burst_5;
+  logic [19:0] table_committed_5;
+  logic [19:0] table_peak_5;
+
+  always_ff @(posedge clk) begin
+    committed_refill <= saturate(committed_product, old_4);
+    peak_refill <= saturate(peak_product, old_4);
+    committed_burst_5 <= committed_burst_4;
+    peak_burst_5 <= peak_burst_4;
+    table_committed_5 <= table_committed_4;
+    table_peak_5 <= table_peak_4;
+  end
+
+  // cycle 5: levels, capped at the bursts
+  logic [19:0] near_committed;
+  logic [19:0] near_peak;
+  logic [19:0] far_committed;
+  logic [19:0] far_peak;
+  logic [19:0] level_committed;
+  logic [19:0] level_peak;
+
+  always_comb begin
+    if (forward_near[5]) begin
+      level_committed = near_committed;
+      level_peak = near_peak;
+    end else if (forward_far[5]) begin
+      level_committed = far_committed;
+      level_peak = far_peak;
+    end else begin
+      level_committed = table_committed_5;
+      level_peak = table_peak_5;
+    end
+  end
+
+  function automatic logic [19:0] refill_level(input logic [19:0] level,
+                                               input logic [20:0] refill,
+                                               input logic [15:0] burst);
+    logic [21:0] sum;
+    sum = 22'(level) + 22'(refill);
+    if (sum >= {2'b00, burst, 4'd0})
+      return {burst, 4'd0};
+    return sum[19:0];
+  endfunction
+
+  logic [19:0] full_committed;
+  logic [19:0] full_peak;
+
+  always_ff @(posedge clk) begin
+    full_committed <= refill_level(level_committed, committed_refill, committed_burst_5);
+    full_peak <= refill_level(level_peak, peak_refill, peak_burst_5);
+  end
+
+  // cycle 6: color and debit
+  // A red descriptor still writes back its refilled levels and time stamp,
+  // so that the next descriptor of the flow never waits for this color.
+  logic [19:0] cost;
+
+  assign cost = {1'b0, wire_size, 4'd0};
+  assign red = full_peak < cost;
+  assign yellow = !red && full_committed < cost;
+  assign post_committed = (red || yellow) ? full_committed : full_committed - cost;
+  assign post_peak = red ? full_peak : full_peak - cost;
+
+  always_ff @(posedge clk) begin
+    if (phase_a) begin
+      near_committed <= post_committed;
+      near_peak <= post_peak;
+      far_committed <= near_committed;
+      far_peak <= near_peak;
+    end
+  end
+
+endmodule

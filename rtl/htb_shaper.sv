@@ -1,0 +1,410 @@
+module htb_shaper #(
+  parameter int NUM_LINKS = 384
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              phase_a,
+  input  logic              sweep_active,
+  input  logic [7:0]        sweep_row,
+  input  logic              init_done,
+  input  logic [31:0]       now,
+
+  input  logic              enqueue_read,
+  input  logic [8:0]        enqueue_link,
+  input  logic              enqueue_bank,
+  output logic [7:0]        link_overhead,
+  output logic [7:0]        depth_limit,
+
+  input  logic              win_valid,
+  input  logic [8:0]        win_link,
+  input  logic [2:0]        win_port,
+  output logic [7:1]        deq_stage_valid,
+  output logic [7:1][8:0]   deq_stage_link,
+  output logic [7:1][2:0]   deq_stage_port,
+  input  logic [13:0]       deq_length,
+  input  logic              egress_room,
+  output logic [7:0]        port_open,
+
+  output logic              timer_write_valid,
+  output logic [8:0]        timer_write_link,
+  output logic [20:0]       timer_write_time,
+
+  input  logic [8*16-1:0]   port_cost,
+  input  logic [8*8-1:0]    port_burst,
+
+  input  logic              cfg_lb_req,
+  input  logic              cfg_lb_write,
+  input  logic [8:0]        cfg_lb_index,
+  input  logic [63:0]       cfg_lb_wdata,
+  input  logic [7:0]        cfg_lb_mask,
+  output logic              cfg_lb_done,
+  output logic [63:0]       cfg_lb_rdata
+);
+
+  // A port stays out of the arbiter from its win until the search has
+  // registered its winning link again after the timer write.
+  localparam int PORT_HOLD = 9;
+
+  // table ports
+  logic [1:0]       rw_enable;
+  logic [1:0]       rw_half;
+  logic             rw_write;
+  logic [7:0]       rw_mask;
+  logic [7:0]       rw_address;
+  logic [63:0]      rw_write_data;
+  logic [1:0][63:0] rw_read_data;
+  logic [1:0]       read_enable;
+  logic [7:0]       read_address;
+  logic [1:0][63:0] read_data;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      htb_sram u_sram (
+        .clk           (clk),
+        .rw_enable     (rw_enable[bank] && rw_half[half]),
+        .rw_write      (rw_write),
+        .rw_mask       (rw_mask[4*half +: 4]),
+        .rw_address    (rw_address),
+        .rw_write_data (rw_write_data[32*half +: 32]),
+        .rw_read_data  (rw_read_data[bank][32*half +: 32]),
+        .read_enable   (read_enable[bank]),
+        .read_address  (read_address),
+        .read_data     (read_data[bank][32*half +: 32])
+      );
+    end
+  end
+
+  // dequeue stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      deq_stage_valid <= '0;
+    else
+      deq_stage_valid <= {deq_stage_valid[6:1], win_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    deq_stage_link <= {deq_stage_link[6:1], win_link};
+    deq_stage_port <= {deq_stage_port[6:1], win_port};
+  end
+
+  // port 1: dequeue read in phase a, enqueue read in phase b
+  always_comb begin
+    read_enable = '0;
+    if (phase_a) begin
+      read_enable[win_link[8]] = win_valid;
+      read_address = win_link[7:0];
+    end else begin
+      read_enable[enqueue_link[8]] = enqueue_read;
+      read_address = enqueue_link[7:0];
+    end
+  end
+
+  // configuration access on port 0 in phase a
+  logic       cfg_busy;
+  logic       cfg_issue;
+  logic [2:1] cfg_stage;
+
+  assign cfg_issue = cfg_lb_req && !cfg_busy && init_done && phase_a;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_busy <= 1'b0;
+      cfg_stage <= '0;
+    end else begin
+      cfg_stage <= {cfg_stage[1], cfg_issue};
+      if (cfg_issue)
+        cfg_busy <= 1'b1;
+      else if (cfg_stage[2])
+        cfg_busy <= 1'b0;
+    end
+  end
+
+  // port 0: configuration in phase a, empty time write-back in phase b
+  logic        writeback;
+  logic [23:0] empty_time_5;
+
+  assign writeback = deq_stage_valid[5];
+
+  always_comb begin
+    rw_enable = '0;
+    rw_half = 2'b11;
+    rw_write = 1'b0;
+    rw_mask = '0;
+    rw_address = '0;
+    rw_write_data = '0;
+    if (sweep_active) begin
+      rw_enable = 2'b11;
+      rw_write = 1'b1;
+      rw_mask = 8'hff;
+      rw_address = sweep_row;
+    end else if (phase_a) begin
+      rw_enable[cfg_lb_index[8]] = cfg_issue;
+      rw_write = cfg_lb_write;
+      rw_mask = cfg_lb_mask;
+      rw_address = cfg_lb_index[7:0];
+      rw_write_data = cfg_lb_wdata;
+    end else begin
+      rw_enable[deq_stage_link[5][8]] = writeback;
+      rw_half = 2'b01;
+      rw_write = 1'b1;
+      rw_mask = 8'h07;
+      rw_address = deq_stage_link[5][7:0];
+      rw_write_data = {40'd0, empty_time_5};
+    end
+  end
+
+  // configuration read data
+  logic [1:0][39:0] cfg_raw;
+  logic             cfg_bank;
+
+  always_ff @(posedge clk) begin
+    if (cfg_issue)
+      cfg_bank <= cfg_lb_index[8];
+    cfg_raw[0] <= rw_read_data[0][63:24];
+    cfg_raw[1] <= rw_read_data[1][63:24];
+  end
+
+  assign cfg_lb_done = cfg_stage[2];
+  assign cfg_lb_rdata = {cfg_raw[cfg_bank], 24'd0};
+
+  // enqueue read: overhead and depth limit
+  logic [1:0][15:0] enqueue_raw;
+  logic [1:0][7:0]  limit_stage;
+
+  always_ff @(posedge clk) begin
+    enqueue_raw[0] <= {read_data[0][63:56], read_data[0][31:24]};
+    enqueue_raw[1] <= {read_data[1][63:56], read_data[1][31:24]};
+  end
+
+  assign link_overhead = enqueue_raw[enqueue_bank][15:8];
+
+  always_ff @(posedge clk) begin
+    limit_stage[0] <= enqueue_raw[enqueue_bank][7:0];
+    limit_stage[1] <= limit_stage[0];
+    depth_limit <= limit_stage[1];
+  end
+
+  // same-row bypass for the dequeue read
+  // A configuration write in the cycle of the dequeue read leaves that read
+  // undefined, so its bytes come from cfg_lb_wdata, held until done.
+  logic [7:0] bypass_mask_1;
+  logic [7:0] bypass_mask_2;
+
+  always_ff @(posedge clk) begin
+    if (cfg_issue && cfg_lb_write && win_valid && cfg_lb_index == win_link)
+      bypass_mask_1 <= cfg_lb_mask;
+    else
+      bypass_mask_1 <= '0;
+    bypass_mask_2 <= bypass_mask_1;
+  end
+
+  // dequeue cycle 1: raw words
+  logic [1:0][63:0] deq_raw;
+
+  always_ff @(posedge clk) begin
+    deq_raw <= read_data;
+  end
+
+  // dequeue cycle 2: bank select
+  logic [63:0] deq_word;
+  logic [23:0] empty_time_3;
+  logic [15:0] link_cost_3;
+  logic [7:0]  link_burst_3;
+  logic [7:0]  overhead_3;
+
+  always_comb begin
+    deq_word = deq_raw[deq_stage_link[2][8]];
+    for (int i = 0; i < 8; i++)
+      if (bypass_mask_2[i])
+        deq_word[8*i +: 8] = cfg_lb_wdata[8*i +: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    empty_time_3 <= deq_word[23:0];
+    link_cost_3 <= deq_word[47:32];
+    link_burst_3 <= deq_word[55:48];
+    overhead_3 <= deq_word[63:56];
+  end
+
+  // age tags, as for the flow meters but with an epoch of 2^19 cycles
+  logic [NUM_LINKS-1:0]      tag_old;
+  logic [NUM_LINKS-1:0][1:0] tag_epoch;
+  logic [1:0]                last_epoch;
+  logic                      epoch_changed;
+  logic [20:0]               time_5;
+
+  logic [NUM_LINKS-1:0]      tag_stale;
+
+  assign epoch_changed = now[20:19] != last_epoch;
+
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      logic [1:0] age;
+      age = now[20:19] - tag_epoch[link];
+      tag_stale[link] = age[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_epoch <= '0;
+      tag_old <= '1;
+      tag_epoch <= '0;
+    end else begin
+      last_epoch <= now[20:19];
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (writeback && deq_stage_link[5] == 9'(link)) begin
+          tag_old[link] <= 1'b0;
+          tag_epoch[link] <= time_5[20:19];
+        end else if (epoch_changed && tag_stale[link]) begin
+          tag_old[link] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // dequeue cycle 3: wire size and age
+  logic signed [15:0] wire_sum;
+  logic [14:0]        wire_size;
+  logic               old_4;
+  logic [23:0]        empty_time_4;
+  logic [15:0]        link_cost_4;
+  logic [7:0]         link_burst_4;
+
+  assign wire_sum = signed'({2'b00, deq_length}) + 16'sd20 + 16'(signed'(overhead_3));
+
+  always_ff @(posedge clk) begin
+    if (wire_sum < 16'sd64)
+      wire_size <= 15'd64;
+    else
+      wire_size <= wire_sum[14:0];
+    old_4 <= deq_stage_link[3] < 9'(NUM_LINKS) ? tag_old[deq_stage_link[3]] : 1'b1;
+    empty_time_4 <= empty_time_3;
+    link_cost_4 <= link_cost_3;
+    link_burst_4 <= link_burst_3;
+  end
+
+  // dequeue cycle 4: base time and products
+  logic [20:0] time_4;
+  logic [23:0] now_fixed;
+  logic [23:0] start_time;
+  logic [23:0] ahead;
+  logic [30:0] link_product;
+  logic [30:0] port_product;
+  logic [15:0] cost_of_port;
+
+  assign time_4 = now[20:0];
+  assign now_fixed = {time_4, 3'd0};
+  assign start_time = old_4 ? now_fixed : empty_time_4;
+  assign ahead = start_time - now_fixed;
+  assign cost_of_port = port_cost[16*deq_stage_port[4] +: 16];
+  assign link_product = 31'(wire_size) * 31'(link_cost_4);
+  assign port_product = 31'(wire_size) * 31'(cost_of_port);
+
+  logic [23:0] base_5;
+  logic [23:0] link_debit;
+  logic [23:0] port_debit;
+  logic        unshaped_5;
+  logic [7:0]  link_burst_5;
+
+  // an empty time in the past restarts the bucket at the current time
+  always_ff @(posedge clk) begin
+    base_5 <= (!ahead[23] && ahead != 24'd0) ? start_time : now_fixed;
+    link_debit <= link_product[28:5];
+    port_debit <= port_product[28:5];
+    unshaped_5 <= link_cost_4 == 16'd0;
+    time_5 <= time_4;
+    link_burst_5 <= link_burst_4;
+  end
+
+  // dequeue cycle 5: debit and write-back
+  assign empty_time_5 = unshaped_5 ? {time_5, 3'd0} : base_5 + link_debit;
+
+  logic [20:0] empty_cycles_6;
+  logic [7:0]  link_burst_6;
+
+  always_ff @(posedge clk) begin
+    empty_cycles_6 <= empty_time_5[23:3];
+    link_burst_6 <= link_burst_5;
+  end
+
+  // dequeue cycle 6: next eligible time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      timer_write_valid <= 1'b0;
+    else
+      timer_write_valid <= deq_stage_valid[6];
+  end
+
+  always_ff @(posedge clk) begin
+    timer_write_link <= deq_stage_link[6];
+    timer_write_time <= empty_cycles_6 - {5'd0, link_burst_6, 8'd0};
+  end
+
+  // port buckets
+  // Each bucket is clamped to the current time in place, so a port that
+  // stays idle never builds credit beyond its burst.
+  logic [7:0][23:0] port_empty;
+  logic [7:0]       port_credit;
+  logic [7:0][3:0]  hold_count;
+  logic [7:0][3:0]  hold_next;
+  logic [7:0]       port_behind;
+  logic [23:0]      now_fixed_live;
+
+  assign now_fixed_live = {now[20:0], 3'd0};
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      logic [23:0] behind;
+      behind = port_empty[port] - now_fixed_live;
+      port_behind[port] = behind[23];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_empty <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if (writeback && deq_stage_port[5] == 3'(port))
+          port_empty[port] <= port_empty[port] + port_debit;
+        else if (port_behind[port])
+          port_empty[port] <= now_fixed_live;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      logic [20:0] debt;
+      debt = port_empty[port][23:3] - now[20:0];
+      port_credit[port] = debt[20] || debt[19:0] <= {4'd0, port_burst[8*port +: 8], 8'd0};
+    end
+  end
+
+  // port eligibility for the next phase-a cycle
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      if (win_valid && win_port == 3'(port))
+        hold_next[port] = 4'(PORT_HOLD);
+      else if (hold_count[port] != 4'd0)
+        hold_next[port] = hold_count[port] - 4'd1;
+      else
+        hold_next[port] = 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      port_open <= '0;
+    end else begin
+      hold_count <= hold_next;
+      for (int port = 0; port < 8; port++)
+        port_open[port] <= init_done && !phase_a && egress_room
+                        && port_credit[port] && hold_next[port] == 4'd0;
+    end
+  end
+
+endmodule
