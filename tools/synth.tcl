@@ -14,7 +14,7 @@ read_lef $kit_dir/lef/$sram.lef
 
 # Scan twins come only from the scan step, and enable flops would become the slow sedfxtp there.
 set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
-    sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*}
+    sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*}
 
 # Registers keep their names and values so that the register-by-register checks can pair them.
 set_design_rules -same_polarity
