@@ -1,0 +1,95 @@
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD = build
+KIT_DIR = $(BUILD)/kit
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+STAMPS = $(BUILD)/stamps
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+LOAD = flow/load.tcl
+
+export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
+
+.PHONY: all setup synth floorplan place timing picture check-floorplan early clean versions FORCE
+all: timing picture
+
+# A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
+# so its date moves only with the content.
+define content
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+endef
+
+# macro views
+$(eval $(call content,kit,flow/setup.tcl))
+setup: $(KIT_DIR)/done
+$(KIT_DIR)/done: $(STAMPS)/kit.sum
+	tclsh flow/setup.tcl $(KIT_DIR)
+	cd $(KIT_DIR) && find . -type f ! -name done | sort | xargs sha256sum > done
+
+# synthesis
+$(eval $(call content,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_DIR)/done))
+synth: $(SYNTH_DIR)/htb.v
+$(SYNTH_DIR)/htb.v: $(STAMPS)/synth.sum
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(abspath $(RTL)) > $(SYNTH_DIR)/files.txt
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(SYNTH_DIR)/files.txt) 2>&1 | tee $(SYNTH_DIR)/synth.log > /dev/null
+
+# layout stages, each saving a database and a DEF
+STAGES = 1_floorplan 2_scan 3_global_place 4_scan_stitch 5_detail_place
+SCRIPT_1_floorplan = flow/floorplan.tcl
+SCRIPT_2_scan = flow/scan_replace.tcl
+SCRIPT_3_global_place = flow/global_place.tcl
+SCRIPT_4_scan_stitch = flow/scan_stitch.tcl
+SCRIPT_5_detail_place = flow/detail_place.tcl
+INPUT_1_floorplan = $(SYNTH_DIR)/htb.v flow/pdn.tcl
+INPUT_2_scan = $(FLOW_DIR)/1_floorplan.odb
+INPUT_3_global_place = $(FLOW_DIR)/2_scan.odb
+INPUT_4_scan_stitch = $(FLOW_DIR)/3_global_place.odb
+INPUT_5_detail_place = $(FLOW_DIR)/4_scan_stitch.odb
+
+define stage
+$$(eval $$(call content,$(1),$(SCRIPT_$(1)) $(INPUT_$(1)) $(LOAD) $(FUNC_SDC) $(KIT_DIR)/done))
+$(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sum
+	mkdir -p $(FLOW_DIR)/logs
+	STAGE=$(1) $$(call layout,$(SCRIPT_$(1))) 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null
+endef
+$(foreach s,$(STAGES),$(eval $(call stage,$(s))))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/5_detail_place.odb
+
+# slow corner timing after placement
+$(eval $(call content,timing,flow/report_timing.tcl $(FLOW_DIR)/5_detail_place.odb $(LOAD) $(FUNC_SDC)))
+timing: $(FLOW_DIR)/reports/timing.rpt
+$(FLOW_DIR)/reports/timing.rpt: $(STAMPS)/timing.sum
+	mkdir -p $(FLOW_DIR)/reports
+	$(call layout,flow/report_timing.tcl) 2>&1 | tee $(FLOW_DIR)/logs/timing.log | grep "^cells"
+
+# layout picture
+picture: $(FLOW_DIR)/5_detail_place.png
+$(FLOW_DIR)/5_detail_place.png: $(FLOW_DIR)/5_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/picture.log > /dev/null
+
+PLACED_DEF ?= $(FLOW_DIR)/5_detail_place.def
+check-floorplan: $(FLOW_DIR)/5_detail_place.odb
+	openroad -exit -no_splash -python scripts/check_floorplan.py $(PLACED_DEF) 2>&1 | grep -v '^\[INFO\|^\[WARNING ORD'
+
+early: $(FLOW_DIR)/5_detail_place.odb
+	signoff run signoff/htb.toml --early $(FLOW_DIR)/5_detail_place.def
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/*

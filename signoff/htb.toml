@@ -1,0 +1,76 @@
+include = "signoff/htb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/htb.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's macro, from the run-time copy of its views
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "build/kit/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { typical = "build/kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["build/kit/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# The typical view limits slew at these pins to 0.04 ns, which no cell of the library drives.
+# The copy drops that limit, and the constraints' own limit holds them.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the macro's typical view sets a 0.04 ns slew limit that no cell of the library meets"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted without a clock and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer, and the tester holds the reset inactive while chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_config.access_acknowledge", "u_config.core_ready"]
+reason = "four-phase request and acknowledge of a configuration access, and the core-ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_write", "u_ahb.access_address", "u_ahb.access_write_data", "u_config.access_error", "u_config.access_read_data"]
+reason = "held address, data and read data of a configuration access, taken only after the synchronized request or acknowledge"
