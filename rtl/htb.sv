@@ -261,7 +261,8 @@ module htb #(
     .stage_handle  (stage_handle),
     .stage_length  (stage_length),
     .stage_inport  (stage_inport),
-    .stage_wire    (stage_wire)
+    .stage_wire    (stage_wire),
+    .count_accepted (count_accepted)
   );
 
   htb_meter u_meter (
@@ -333,7 +334,6 @@ module htb #(
     .depth_limit     (depth_limit),
     .drop_valid      (drop_valid),
     .drop_handle     (drop_handle),
-    .count_accepted  (count_accepted),
     .count_malformed (count_malformed),
     .count_red       (count_red),
     .count_link_full (count_link_full),

@@ -24,7 +24,8 @@ module htb_ingress #(
   output logic [9:1][15:0]  stage_handle,
   output logic [9:1][13:0]  stage_length,
   output logic [9:1][2:0]   stage_inport,
-  output logic [6:4][14:0]  stage_wire
+  output logic [6:4][14:0]  stage_wire,
+  output logic              count_accepted
 );
 
   localparam int LINKS_PER_PORT = NUM_LINKS / 8;
@@ -35,7 +36,7 @@ module htb_ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_a <= 1'b0;
+      phase_a <= 1'b1;
       sweep_count <= '0;
     end else begin
       phase_a <= !phase_a;
@@ -58,6 +59,7 @@ module htb_ingress #(
   assign in_flight = 3'(stage_valid[1]) + 3'(stage_valid[3]) + 3'(stage_valid[5]);
   assign room = (4'(release_used) + 4'(in_flight)) < 4'(RELEASE_SLOTS);
   assign accept = enq_valid && enq_ready;
+  assign count_accepted = stage_valid[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -98,7 +98,6 @@ module htb_meter (
   logic [17:0] writeback_time;
   logic [63:0] writeback_word;
 
-  assign writeback = stage_valid[6] && stage_metered[6];
   assign writeback_time = stage_time[6];
   assign writeback_word = {8'd0, writeback_time[15:12], post_peak,
                            writeback_time[11:0], post_committed};
@@ -256,7 +255,7 @@ module htb_meter (
   assign elapsed = time_now - last_time;
 
   logic        old_4;
-  logic [16:0] elapsed_4;
+  logic [17:0] elapsed_4;
   logic [19:0] committed_rate;
   logic [19:0] peak_rate;
   logic [15:0] committed_burst_4;
@@ -264,11 +263,9 @@ module htb_meter (
   logic [19:0] table_committed_4;
   logic [19:0] table_peak_4;
 
-  // Elapsed time is clamped at one epoch (65,536 ticks), where a burst
-  // that fills within an epoch is already full, to keep the products short.
   always_ff @(posedge clk) begin
     old_4 <= old_3;
-    elapsed_4 <= (elapsed[17:16] != 2'd0) ? 17'h10000 : {1'b0, elapsed[15:0]};
+    elapsed_4 <= elapsed;
     committed_rate <= profile_cir[20*profile +: 20];
     peak_rate <= profile_pir[20*profile +: 20];
     committed_burst_4 <= profile_cbs[16*profile +: 16];
@@ -278,20 +275,22 @@ module htb_meter (
   end
 
   // cycle 4: refill
-  logic [36:0] committed_product;
-  logic [36:0] peak_product;
+  logic [37:0] committed_product;
+  logic [37:0] peak_product;
 
-  assign committed_product = 37'(committed_rate) * 37'(elapsed_4);
-  assign peak_product = 37'(peak_rate) * 37'(elapsed_4);
+  assign committed_product = 38'(committed_rate) * 38'(elapsed_4);
+  assign peak_product = 38'(peak_rate) * 38'(elapsed_4);
 
-  function automatic logic [20:0] saturate(input logic [36:0] product, input logic old);
-    if (old || product[36:29] != 8'd0)
+  function automatic logic [20:0] saturate(input logic [37:0] product, input logic old);
+    if (old || product[37:29] != 9'd0)
       return '1;
     return product[28:8];
   endfunction
 
   logic [20:0] committed_refill;
   logic [20:0] peak_refill;
+  logic [7:0]  committed_fraction;
+  logic [7:0]  peak_fraction;
   logic [15:0] committed_burst_5;
   logic [15:0] peak_burst_5;
   logic [19:0] table_committed_5;
@@ -300,6 +299,8 @@ module htb_meter (
   always_ff @(posedge clk) begin
     committed_refill <= saturate(committed_product, old_4);
     peak_refill <= saturate(peak_product, old_4);
+    committed_fraction <= committed_product[7:0];
+    peak_fraction <= peak_product[7:0];
     committed_burst_5 <= committed_burst_4;
     peak_burst_5 <= peak_burst_4;
     table_committed_5 <= table_committed_4;
@@ -307,31 +308,60 @@ module htb_meter (
   end
 
   // cycle 5: levels, capped at the bursts
+  // A red descriptor changes nothing in its flow, yet the one behind starts
+  // from its refilled levels and its time. The fraction that the red one
+  // truncated is carried into the next refill, so the sum stays exact.
+  logic        near_red;
   logic [19:0] near_committed;
   logic [19:0] near_peak;
+  logic [7:0]  near_committed_fraction;
+  logic [7:0]  near_peak_fraction;
+  logic        far_red;
   logic [19:0] far_committed;
   logic [19:0] far_peak;
+  logic [7:0]  far_committed_fraction;
+  logic [7:0]  far_peak_fraction;
+
+  logic        carry_in;
   logic [19:0] level_committed;
   logic [19:0] level_peak;
+  logic [7:0]  ahead_committed_fraction;
+  logic [7:0]  ahead_peak_fraction;
 
   always_comb begin
+    carry_in = 1'b0;
+    ahead_committed_fraction = '0;
+    ahead_peak_fraction = '0;
     if (forward_near[5]) begin
+      carry_in = near_red;
       level_committed = near_committed;
       level_peak = near_peak;
+      ahead_committed_fraction = near_committed_fraction;
+      ahead_peak_fraction = near_peak_fraction;
     end else if (forward_far[5]) begin
+      carry_in = far_red;
       level_committed = far_committed;
       level_peak = far_peak;
+      ahead_committed_fraction = far_committed_fraction;
+      ahead_peak_fraction = far_peak_fraction;
     end else begin
       level_committed = table_committed_5;
       level_peak = table_peak_5;
     end
   end
 
+  logic [8:0] committed_carry;
+  logic [8:0] peak_carry;
+
+  assign committed_carry = 9'(committed_fraction) + 9'(carry_in ? ahead_committed_fraction : 8'd0);
+  assign peak_carry = 9'(peak_fraction) + 9'(carry_in ? ahead_peak_fraction : 8'd0);
+
   function automatic logic [19:0] refill_level(input logic [19:0] level,
                                                input logic [20:0] refill,
+                                               input logic        carry,
                                                input logic [15:0] burst);
     logic [21:0] sum;
-    sum = 22'(level) + 22'(refill);
+    sum = 22'(level) + 22'(refill) + 22'(carry);
     if (sum >= {2'b00, burst, 4'd0})
       return {burst, 4'd0};
     return sum[19:0];
@@ -339,15 +369,17 @@ module htb_meter (
 
   logic [19:0] full_committed;
   logic [19:0] full_peak;
+  logic [7:0]  full_committed_fraction;
+  logic [7:0]  full_peak_fraction;
 
   always_ff @(posedge clk) begin
-    full_committed <= refill_level(level_committed, committed_refill, committed_burst_5);
-    full_peak <= refill_level(level_peak, peak_refill, peak_burst_5);
+    full_committed <= refill_level(level_committed, committed_refill, committed_carry[8], committed_burst_5);
+    full_peak <= refill_level(level_peak, peak_refill, peak_carry[8], peak_burst_5);
+    full_committed_fraction <= committed_carry[7:0];
+    full_peak_fraction <= peak_carry[7:0];
   end
 
   // cycle 6: color and debit
-  // A red descriptor still writes back its refilled levels and time stamp,
-  // so that the next descriptor of the flow never waits for this color.
   logic [19:0] cost;
 
   assign cost = {1'b0, wire_size, 4'd0};
@@ -355,13 +387,20 @@ module htb_meter (
   assign yellow = !red && full_committed < cost;
   assign post_committed = (red || yellow) ? full_committed : full_committed - cost;
   assign post_peak = red ? full_peak : full_peak - cost;
+  assign writeback = stage_valid[6] && stage_metered[6] && !red;
 
   always_ff @(posedge clk) begin
     if (phase_a) begin
+      near_red <= red;
       near_committed <= post_committed;
       near_peak <= post_peak;
+      near_committed_fraction <= full_committed_fraction;
+      near_peak_fraction <= full_peak_fraction;
+      far_red <= near_red;
       far_committed <= near_committed;
       far_peak <= near_peak;
+      far_committed_fraction <= near_committed_fraction;
+      far_peak_fraction <= near_peak_fraction;
     end
   end
 

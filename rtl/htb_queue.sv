@@ -22,7 +22,6 @@ module htb_queue #(
 
   output logic                 drop_valid,
   output logic [15:0]          drop_handle,
-  output logic                 count_accepted,
   output logic                 count_malformed,
   output logic                 count_red,
   output logic                 count_link_full,
@@ -210,7 +209,6 @@ module htb_queue #(
   assign drop_valid = stage_valid[6] && !admit;
   assign drop_handle = stage_handle[6];
 
-  assign count_accepted = admit;
   assign count_malformed = stage_valid[6] && !stage_metered[6];
   assign count_red = stage_valid[6] && stage_metered[6] && red;
   assign count_link_full = stage_valid[6] && stage_metered[6] && !red && link_full;

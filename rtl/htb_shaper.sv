@@ -42,10 +42,6 @@ module htb_shaper #(
   output logic [63:0]       cfg_lb_rdata
 );
 
-  // A port stays out of the arbiter from its win until the search has
-  // registered its winning link again after the timer write.
-  localparam int PORT_HOLD = 9;
-
   // table ports
   logic [1:0]       rw_enable;
   logic [1:0]       rw_half;
@@ -347,8 +343,6 @@ module htb_shaper #(
   // stays idle never builds credit beyond its burst.
   logic [7:0][23:0] port_empty;
   logic [7:0]       port_credit;
-  logic [7:0][3:0]  hold_count;
-  logic [7:0][3:0]  hold_next;
   logic [7:0]       port_behind;
   logic [23:0]      now_fixed_live;
 
@@ -383,28 +377,19 @@ module htb_shaper #(
     end
   end
 
-  // port eligibility for the next phase-a cycle
-  always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      if (win_valid && win_port == 3'(port))
-        hold_next[port] = 4'(PORT_HOLD);
-      else if (hold_count[port] != 4'd0)
-        hold_next[port] = hold_count[port] - 4'd1;
-      else
-        hold_next[port] = 4'd0;
-    end
+  // port eligibility
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_open <= '0;
+    else
+      port_open <= {8{init_done && egress_room}} & port_credit;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_count <= '0;
-      port_open <= '0;
-    end else begin
-      hold_count <= hold_next;
-      for (int port = 0; port < 8; port++)
-        port_open[port] <= init_done && !phase_a && egress_room
-                        && port_credit[port] && hold_next[port] == 4'd0;
-    end
+  // the search wins only in the first cycle of a slot, as the table
+  // schedule needs
+  always_ff @(posedge clk) begin
+    if (win_valid)
+      assert (phase_a);
   end
 
 endmodule
