@@ -12,8 +12,9 @@ create_clock -name hclk -period 20.0 [get_ports hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
-# functional mode holds scan and test off
+# Scan flops take their functional inputs.
 set_case_analysis 0 [get_ports scan_en]
+# The core reset comes from its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
 # drive and load

@@ -9,8 +9,9 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
 
-# shift mode
+# The scan enable selects the chain inputs of every scan flop.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode takes the core reset straight from its pin.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds the core reset inactive while the chains shift, or it would clear them.
 set_case_analysis 1 [get_ports rst_n]
