@@ -323,10 +323,12 @@ package htb_model_pkg;
     bit        full_possible;
     bit        full_sure;
     bit        counted_maybe;
+    bit        uncertain;
     bit        must_drop;
     bit        must_pass;
     bit        sent;
     bit        dropped;
+    bit        red;
     bit [0:0]  color_bit;
   endclass
 

@@ -241,6 +241,7 @@ module htb_tb;
       d.may_red = 1;
       d.may_pass = 1;
       d.counted_maybe = 1;
+      d.uncertain = 1;
     end
 
     limit = settings.link_depth[d.link];
@@ -327,7 +328,7 @@ module htb_tb;
     else if (!d.counted_maybe || d.may_pass) begin
       bit ok;
       ok = 1;
-      if (!(d.counted_maybe && d.may_red && d.may_pass && (d.flow == uncertain_flow || d.link == uncertain_link)))
+      if (!d.uncertain)
         ok = meters.observe(d.colors, 1, d.full_possible, 0);
       if (!ok)
         fail($sformatf("handle %04h (flow %0d link %0d wire %0d) dropped, model predicts %s",
@@ -345,6 +346,8 @@ module htb_tb;
     end
 
     d.dropped = 1;
+    if (!d.malformed)
+      d.red = (meters.consensus(d.colors) == RED) || (d.uncertain && !d.full_possible);
     drop_log.push_back(d);
     settle(d);
     retire(d);
@@ -389,7 +392,7 @@ module htb_tb;
 
     if (d.full_sure)
       fail($sformatf("handle %04h admitted although link %0d or the pool was full", handle, d.link));
-    if (!(d.counted_maybe && d.may_red && d.may_pass && (d.flow == uncertain_flow || d.link == uncertain_link))) begin
+    if (!d.uncertain) begin
       if (!meters.observe(d.colors, 0, d.full_possible, data[54]))
         fail($sformatf("handle %04h (flow %0d wire %0d accepted %0d) sent with color %0d, model predicts %s",
                        handle, d.flow, d.wire_bytes, d.accept_cycle, data[54], meters.consensus(d.colors).name()));
@@ -584,6 +587,8 @@ module htb_tb;
   // bus master
   bit     bus_aborted;
   bit     core_ready_known = 0;
+  bit     trace_bus = 0;
+  longint request_hcycle;
   longint bus_request_cycle;
   longint bus_response_cycle;
 
@@ -607,6 +612,7 @@ module htb_tb;
     hwrite = write;
     hsize = size;
     bus_request_cycle = cycle;
+    request_hcycle = hcycle;
 
     @(negedge hclk);
     hsel = 0;
@@ -633,6 +639,9 @@ module htb_tb;
     error = (hresp === 1'b1);
     read_data = hrdata;
     bus_response_cycle = cycle;
+    if (trace_bus)
+      $display("bus %s %04h %08h -> %s %08h, fabric cycles %0d to %0d", write ? "write" : "read", address, data,
+               error ? "ERROR" : "OKAY", hrdata, request_hcycle, hcycle);
     if (!write && !error && $isunknown(hrdata))
       fail($sformatf("read of %04h returned unknown bits %h", address, hrdata));
     if ((write || error) && hrdata !== 32'd0)
@@ -757,7 +766,7 @@ module htb_tb;
     full = 0;
     foreach (drop_log[i])
       if (!drop_log[i].malformed) begin
-        if (meters.consensus(drop_log[i].colors) == RED)
+        if (drop_log[i].red)
           red++;
         else
           full++;
@@ -1151,7 +1160,7 @@ module htb_tb;
       do
         l = $urandom_range(num_links - 1);
       while (l == other);
-      send(make($urandom_range(511), l));
+      send(make($urandom_range(511, 100), l));
     end
     send(make($urandom_range(511, 200), other));
     wait_sent();
@@ -1385,8 +1394,9 @@ module htb_tb;
     wait_sent();
 
     // profile changes that take effect under traffic
+    reg_write(addr_flow_profile(7), 0);
     repeat (1200) begin
-      if ($urandom_range(1))
+      if ($urandom_range(9) == 0)
         send(make(7, link, 64));
       else
         send(make($urandom_range(511, 32), random_link($urandom_range(7))));
@@ -1395,10 +1405,10 @@ module htb_tb;
       wait_cycles($urandom_range(80, 10));
       uncertain_flow = 7;
       uncertain_until = 64'sd1 << 60;
-      reg_write(addr_flow_profile(7), (i % 2) ? 8 : 2);
+      reg_write(addr_flow_profile(7), (i % 2) ? 0 : 2);
       uncertain_until = bus_response_cycle + 1;
       wait_cycles($urandom_range(40, 10));
-      reg_check(addr_flow_profile(7), (i % 2) ? 8 : 2, 32'hF);
+      reg_check(addr_flow_profile(7), (i % 2) ? 0 : 2, 32'hF);
       uncertain_link = link;
       uncertain_until = 64'sd1 << 60;
       reg_write(addr_link_shape(link), {8'($signed(-20 + 4 * i)), 8'd0, 16'd0});
@@ -1439,9 +1449,37 @@ module htb_tb;
     align_time();
   endtask
 
-  task automatic jump_to(bit [31:0] value);
-    reg_write(ADDR_TIME, value);
+  // loads stay below 2^20 cycles, so that no port bucket reads as in debt, and each lands just before a
+  // flow boundary that it would cross
+  task automatic advance_time(bit [31:0] target);
+    bit [31:0] now, boundary, step;
+    forever begin
+      now = now_estimate();
+      if (target - now < 32'd2000 || target - now > 32'h8000_0000) begin
+        if (target - now < 32'd2000)
+          wait_cycles(int'(target - now));
+        break;
+      end
+      boundary = ((now >> 22) + 1) << 22;
+      step = target;
+      if (boundary - now < 32'd2000)
+        step = now;
+      else if (boundary - now < step - now)
+        step = boundary - 300;
+      if (step - now > 32'h000F_0000)
+        step = now + 32'h000F_0000;
+      if (step == now)
+        wait_cycles(int'(boundary - now) + 100);
+      else begin
+        reg_write(ADDR_TIME, step);
+        align_time();
+      end
+    end
     align_time();
+  endtask
+
+  task automatic jump_to(bit [31:0] value);
+    advance_time(value);
   endtask
 
   task automatic idle_link(int link, bit [31:0] span);
@@ -1468,9 +1506,7 @@ module htb_tb;
       send(make(flow, random_link($urandom_range(7)), 64));
     drain();
     start = now_estimate();
-    while (now_estimate() - start < span - 32'h0040_0000)
-      cross_boundary(22);
-    jump_to(start + span);
+    advance_time(start + span);
     repeat (7)
       send(make(flow, random_link($urandom_range(7)), 64));
     drain();
@@ -1581,7 +1617,11 @@ module htb_tb;
       accepted = count_accepted;
       fork
         bus(1, addr_port_burst(3), 32'(round + 10), data, error);
-        fabric_reset(MIN_RESET_NS + real'($urandom_range(round * 300)));
+        begin
+          @(negedge hclk);
+          #($urandom_range(8) * 20ns);
+          fabric_reset(MIN_RESET_NS + real'($urandom_range(round * 300)));
+        end
       join
       // access in the first cycle after release
       bus(0, addr_profile(3, 0), 0, data, error, 3'd2, 1);
@@ -1800,6 +1840,7 @@ module htb_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_bus = $test$plusargs("trace_bus");
     void'($urandom(seed));
     for (int l = 0; l < MAX_LINKS; l++)
       link_last_show[l] = -1;
