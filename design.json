@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -69,7 +69,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/htb_model.sv",
-  "macros": [],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "Makefile",

@@ -1849,6 +1849,7 @@ module htb_tb;
     report_alignment();
     $display("%0d accepted, %0d sent, %0d released since the last core reset", count_accepted, count_sent,
              count_released);
+    $display("FIGURE cycles %0d", cycle);
     finish_bench();
   end
 
