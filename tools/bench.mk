@@ -11,7 +11,8 @@ BENCH_PERIOD = +period_ns=9.615
 bench-verilator:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --top-module htb_tb -Mdir $(BENCH_DIR)/verilator --build-jobs 4 \
+	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --top-module htb_tb \
+	  -Mdir $(BENCH_DIR)/verilator --build-jobs 4 -CFLAGS -O1 \
 	  $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1
 	$(BENCH_RUNS) | while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' ',_'); \
