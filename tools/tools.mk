@@ -15,4 +15,8 @@ define layout
 $(PIN) $(LAYOUT) -exit -threads $(THREADS) $(1)
 endef
 
+# Skew is bounded so that the tree builder does not spend it on slack, and port registers stay
+# near the mean arrival that port budgets count from.
+export CTS_ARGS = -max_skew 0.2
+
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --version
