@@ -37,6 +37,7 @@ module htb_ahb (
   state_t state;
   logic   ready_flag;
   logic   ready;
+  logic   ready_known;
   logic   acknowledge;
   logic   transfer;
   logic   word_access;
@@ -56,6 +57,15 @@ module htb_ahb (
     .rst_n (hresetn),
     .d     (ready_flag),
     .q     (ready)
+  );
+
+  // the flag is unknown for two cycles after a fabric reset, so a transfer
+  // then waits instead of taking the ERROR branch
+  htb_sync u_ready_known (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (1'b1),
+    .q     (ready_known)
   );
 
   htb_sync u_acknowledge_sync (
@@ -83,7 +93,8 @@ module htb_ahb (
           hresp <= 1'b0;
           if (transfer) begin
             hreadyout <= 1'b0;
-            if (word_access && ready) begin
+            hrdata <= '0;
+            if (word_access) begin
               state <= PENDING;
             end else begin
               state <= ERROR;
@@ -94,10 +105,10 @@ module htb_ahb (
 
         // wait for the previous handshake to finish
         PENDING: begin
-          if (!ready) begin
+          if (ready_known && !ready) begin
             state <= ERROR;
             hresp <= 1'b1;
-          end else if (!acknowledge) begin
+          end else if (ready_known && !acknowledge) begin
             state <= REQUEST;
             access_request <= 1'b1;
           end
@@ -110,7 +121,9 @@ module htb_ahb (
             access_request <= 1'b0;
           end else if (acknowledge) begin
             access_request <= 1'b0;
-            hrdata <= access_read_data;
+            if (!access_error && !access_write) begin
+              hrdata <= access_read_data;
+            end
             if (access_error) begin
               state <= ERROR;
               hresp <= 1'b1;

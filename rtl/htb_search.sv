@@ -41,7 +41,7 @@ module htb_search #(
   logic [PORTS-1:0][LINKS_PER_PORT-1:0] ahead_mask;
   logic [PORTS-1:0][3:0]     hold_count;
   logic [PORTS-1:0]          port_ahead;
-  logic                      won_last_cycle;
+  logic                      slot_first;
 
   // pause pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,16 +226,25 @@ module htb_search #(
     end
   end
 
-  assign win_valid = chosen_found & ~won_last_cycle;
+  assign win_valid = chosen_found & slot_first;
   assign win_port = chosen_port;
   assign win_link = candidate_link[chosen_port];
+
+  // Wins fall in the first cycle of each two-cycle slot. The first slot
+  // starts in the cycle in which the core reset is first seen released,
+  // as it does for the rest of the core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_first <= 1'b1;
+    end else begin
+      slot_first <= ~slot_first;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_ahead <= '0;
-      won_last_cycle <= 1'b0;
     end else begin
-      won_last_cycle <= win_valid;
       if (win_valid) begin
         for (int port = 0; port < PORTS; port++) begin
           port_ahead[port] <= 3'(port) > chosen_port;
