@@ -46,7 +46,7 @@ module htb_tb;
 
   // ports
   logic        clk = 0;
-  logic        rst_n = 0;
+  logic        rst_n = 1;
   logic        enq_valid = 0;
   logic        enq_ready;
   logic [63:0] enq_data = 0;
@@ -58,7 +58,7 @@ module htb_tb;
   logic [63:0] deq_data;
   logic [7:0]  pause = 0;
   logic        hclk = 0;
-  logic        hresetn = 0;
+  logic        hresetn = 1;
   logic        hsel = 0;
   logic [15:0] haddr = 0;
   logic [1:0]  htrans = 0;
@@ -457,7 +457,17 @@ module htb_tb;
   bit          rel_ready_history[longint];
   bit          enq_prev_ready = 0;
 
-  always @(negedge clk) begin
+  bit started = 0;
+
+  always @(negedge clk)
+    if (started)
+      monitor_cycle();
+    else begin
+      deq_ready = 0;
+      rel_ready = 0;
+    end
+
+  task automatic monitor_cycle();
     bit enq_fire, deq_fire, rel_fire;
 
     // drive
@@ -567,7 +577,7 @@ module htb_tb;
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_bench();
     end
-  end
+  endtask
 
   longint hold_check_from = 0;
   int     slot_parity = -1;
@@ -580,7 +590,7 @@ module htb_tb;
   // fabric side checks
   always @(negedge hclk) begin
     #1;
-    if (hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+    if (started && hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail($sformatf("bus slave not idle in fabric reset (hreadyout %b hresp %b)", hreadyout, hresp));
   end
 
@@ -883,9 +893,13 @@ module htb_tb;
     links_per_port = num_links / 8;
   endtask
 
+  // both resets fall after the clocks have run a few cycles, so that every flop behind a clock gate sees
+  // the edge of its asynchronous reset in a two-state simulator too
   task automatic power_on();
+    #(4 * period_ns * 1ns);
     rst_n = 0;
     hresetn = 0;
+    started = 1;
     core_release_cycle = 64'sd1 << 60;
     flush_core();
     #(MIN_RESET_NS * 1ns);
@@ -979,6 +993,7 @@ module htb_tb;
     while (deq_window_count < 300)
       wait_cycles(1);
     deq_window_open = 0;
+    enq_window_open = 0;
 
     // steady traffic with some back-pressure and short pauses
     deq_ready_percent = 92;
@@ -989,7 +1004,6 @@ module htb_tb;
       wait_cycles($urandom_range(60, 10));
       pause_drive = 0;
     end
-    enq_window_open = 0;
     deq_ready_percent = 100;
     rel_ready_percent = 100;
     drain();

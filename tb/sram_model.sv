@@ -72,13 +72,17 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     end
   end
 
-  // a read of the row that port 0 writes in the same cycle is undefined
+  // a read of the row that port 0 writes in the same cycle is undefined in the bytes being written,
+  // while the other cells of the row hold still under their own read port
   always @(negedge clk1) begin
     if (enable1) begin
+      logic [31:0] word;
+      word = memory[address1];
       if (enable0 && write0 && address0 == address1)
-        dout1 <= poison();
-      else
-        dout1 <= memory[address1];
+        for (int lane = 0; lane < 4; lane++)
+          if (mask0[lane])
+            word[8*lane +: 8] = 8'(poison());
+      dout1 <= word;
       held1 <= 1'b1;
     end else if (held1) begin
       dout1 <= poison();
