@@ -121,7 +121,6 @@ module htb_config #(
   logic       select_status;
   logic       select_time;
   logic       select_counter;
-  logic [2:0] counter_index;
   logic       select_profile;
   logic [3:0] profile_index;
   logic [1:0] profile_field;
@@ -141,7 +140,6 @@ module htb_config #(
   assign select_id = command_address == 16'h0000;
   assign select_status = command_address == 16'h0004;
   assign select_time = command_address == 16'h0008;
-  assign counter_index = 3'(command_address[5:2] - 4'd4);
   assign select_counter = command_address[15:6] == '0 && command_address[5:2] >= 4'd4 && command_address[5:2] <= 4'd9;
   assign select_profile = command_address[15:8] == 8'h01;
   assign profile_index = command_address[7:4];
@@ -333,6 +331,14 @@ module htb_config #(
 
   // register read
   logic [31:0] read_value;
+  logic [2:0]  priority_read;
+
+  always_comb begin
+    priority_read = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      priority_read |= {3{priority_link == 9'(link)}} & link_priority[3*link +: 3];
+    end
+  end
 
   always_comb begin
     read_value = '0;
@@ -347,7 +353,14 @@ module htb_config #(
       read_value = now;
     end
     if (select_counter) begin
-      read_value = counter[counter_index];
+      case (command_address[5:2])
+        4'd4: read_value = counter[0];
+        4'd5: read_value = counter[1];
+        4'd6: read_value = counter[2];
+        4'd7: read_value = counter[3];
+        4'd8: read_value = counter[4];
+        default: read_value = counter[5];
+      endcase
     end
     if (select_profile) begin
       case (profile_field)
@@ -365,7 +378,7 @@ module htb_config #(
       end
     end
     if (select_priority) begin
-      read_value[2:0] = link_priority[3*priority_link +: 3];
+      read_value[2:0] = priority_read;
     end
   end
 
