@@ -224,6 +224,8 @@ module htb #(
   logic [7:0]        sweep_row;
   logic [2:0]        release_used;
   logic              enqueue_hold;
+  logic              meter_hold;
+  logic              queue_hold;
   logic [7:0]        link_overhead;
   logic [7:0]        depth_limit;
   logic [9:1]        stage_valid;
@@ -238,6 +240,8 @@ module htb #(
   logic              yellow;
   logic              drop_valid;
   logic [15:0]       drop_handle;
+
+  assign enqueue_hold = meter_hold || queue_hold;
 
   htb_ingress #(
     .NUM_LINKS (NUM_LINKS)
@@ -288,6 +292,7 @@ module htb #(
     .cfg_fm_mask   (cfg_fm_mask),
     .cfg_fm_done   (cfg_fm_done),
     .cfg_fm_rdata  (cfg_fm_rdata),
+    .enqueue_hold  (meter_hold),
     .red           (red),
     .yellow        (yellow)
   );
@@ -348,7 +353,7 @@ module htb #(
     .deq_flow        (deq_flow),
     .deq_color       (deq_color),
     .link_nonempty   (link_nonempty),
-    .enqueue_hold    (enqueue_hold),
+    .enqueue_hold    (queue_hold),
     .cfg_lq_req      (cfg_lq_req),
     .cfg_lq_index    (cfg_lq_index),
     .cfg_lq_done     (cfg_lq_done),

@@ -26,6 +26,8 @@ module htb_meter (
   output logic              cfg_fm_done,
   output logic [63:0]       cfg_fm_rdata,
 
+  output logic              enqueue_hold,
+
   output logic              red,
   output logic              yellow
 );
@@ -62,11 +64,20 @@ module htb_meter (
   assign read_enable[1] = stage_valid[1] && stage_metered[1] && stage_flow[1][8];
 
   // configuration access on port 0 in phase b
+  // A write waits while the traffic read of the same cycle is on its row,
+  // because the macro leaves such a read undefined. The next slot then takes
+  // no descriptor, so the write goes out one slot later.
   logic       cfg_busy;
+  logic       cfg_ready;
+  logic       cfg_meets_read;
   logic       cfg_issue;
   logic [2:1] cfg_stage;
 
-  assign cfg_issue = cfg_fm_req && !cfg_busy && init_done && !phase_a;
+  assign cfg_ready = cfg_fm_req && !cfg_busy && init_done && !phase_a;
+  assign cfg_meets_read = cfg_fm_write && stage_valid[1] && stage_metered[1]
+                       && stage_flow[1] == cfg_fm_index;
+  assign cfg_issue = cfg_ready && !cfg_meets_read;
+  assign enqueue_hold = cfg_ready && cfg_meets_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,19 +153,10 @@ module htb_meter (
   assign cfg_fm_done = cfg_stage[2];
   assign cfg_fm_rdata = {cfg_profile_raw[cfg_bank], 56'd0};
 
-  // same-row bypass
-  // A configuration write on port 0 in the cycle of a traffic read on
-  // port 1 leaves that read undefined, so the written bytes are taken from
-  // the write data. The data stays on cfg_fm_wdata until done.
-  logic [7:0] bypass_mask_2;
-  logic [7:0] bypass_mask_3;
-
+  // no write meets a read of its row
   always_ff @(posedge clk) begin
-    if (cfg_issue && cfg_fm_write && cfg_fm_index == stage_flow[1])
-      bypass_mask_2 <= cfg_fm_mask;
-    else
-      bypass_mask_2 <= '0;
-    bypass_mask_3 <= bypass_mask_2;
+    if (rw_write && |(rw_enable & read_enable))
+      assert (rw_address != stage_flow[1][7:0]);
   end
 
   // cycle 2: raw words
@@ -230,12 +232,7 @@ module htb_meter (
   logic [3:0]  profile;
   logic        old_3;
 
-  always_comb begin
-    word = raw_word[stage_flow[3][8]];
-    for (int i = 0; i < 8; i++)
-      if (bypass_mask_3[i])
-        word[8*i +: 8] = cfg_fm_wdata[8*i +: 8];
-  end
+  assign word = raw_word[stage_flow[3][8]];
 
   assign table_stamp = {word[55:52], word[31:24], word[23:20]};
   assign profile = word[59:56];

@@ -97,11 +97,15 @@ module htb_shaper #(
   end
 
   // configuration access on port 0 in phase a
+  // A write waits for the next slot when the dequeue read of the same cycle
+  // is on its row. The link is then in flight, so it cannot win again.
   logic       cfg_busy;
   logic       cfg_issue;
+  logic       cfg_meets_win;
   logic [2:1] cfg_stage;
 
-  assign cfg_issue = cfg_lb_req && !cfg_busy && init_done && phase_a;
+  assign cfg_meets_win = cfg_lb_write && win_valid && win_link == cfg_lb_index;
+  assign cfg_issue = cfg_lb_req && !cfg_busy && init_done && phase_a && !cfg_meets_win;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,12 +169,29 @@ module htb_shaper #(
   assign cfg_lb_rdata = {cfg_raw[cfg_bank], 24'd0};
 
   // enqueue read: overhead and depth limit
+  // The write-back of an empty time leaves the read of its row undefined in
+  // the low half, which also holds the depth limit. The enqueue then takes
+  // the limit that the dequeue read, updated by the configuration writes
+  // made since.
+  logic             writeback_meets_read;
+  logic             limit_taken;
+  logic [7:0]       limit_copy;
+  logic [7:0]       limit_copy_5;
   logic [1:0][15:0] enqueue_raw;
   logic [1:0][7:0]  limit_stage;
 
+  assign writeback_meets_read = writeback && enqueue_read && enqueue_link == deq_stage_link[5];
+
   always_ff @(posedge clk) begin
-    enqueue_raw[0] <= {read_data[0][63:56], read_data[0][31:24]};
-    enqueue_raw[1] <= {read_data[1][63:56], read_data[1][31:24]};
+    limit_taken <= writeback_meets_read;
+    limit_copy <= limit_copy_5;
+  end
+
+  always_ff @(posedge clk) begin
+    enqueue_raw[0][15:8] <= read_data[0][63:56];
+    enqueue_raw[1][15:8] <= read_data[1][63:56];
+    enqueue_raw[0][7:0] <= limit_taken ? limit_copy : read_data[0][31:24];
+    enqueue_raw[1][7:0] <= limit_taken ? limit_copy : read_data[1][31:24];
   end
 
   assign link_overhead = enqueue_raw[enqueue_bank][15:8];
@@ -181,18 +202,10 @@ module htb_shaper #(
     depth_limit <= limit_stage[1];
   end
 
-  // same-row bypass for the dequeue read
-  // A configuration write in the cycle of the dequeue read leaves that read
-  // undefined, so its bytes come from cfg_lb_wdata, held until done.
-  logic [7:0] bypass_mask_1;
-  logic [7:0] bypass_mask_2;
-
+  // no configuration write meets the dequeue read of its row
   always_ff @(posedge clk) begin
-    if (cfg_issue && cfg_lb_write && win_valid && cfg_lb_index == win_link)
-      bypass_mask_1 <= cfg_lb_mask;
-    else
-      bypass_mask_1 <= '0;
-    bypass_mask_2 <= bypass_mask_1;
+    if (phase_a && rw_write && |(rw_enable & read_enable))
+      assert (rw_address != read_address);
   end
 
   // dequeue cycle 1: raw words
@@ -209,18 +222,28 @@ module htb_shaper #(
   logic [7:0]  link_burst_3;
   logic [7:0]  overhead_3;
 
-  always_comb begin
-    deq_word = deq_raw[deq_stage_link[2][8]];
-    for (int i = 0; i < 8; i++)
-      if (bypass_mask_2[i])
-        deq_word[8*i +: 8] = cfg_lb_wdata[8*i +: 8];
-  end
+  assign deq_word = deq_raw[deq_stage_link[2][8]];
 
   always_ff @(posedge clk) begin
     empty_time_3 <= deq_word[23:0];
     link_cost_3 <= deq_word[47:32];
     link_burst_3 <= deq_word[55:48];
     overhead_3 <= deq_word[63:56];
+  end
+
+  // depth limit kept for an enqueue read that meets the write-back
+  logic       limit_write_2;
+  logic       limit_write_4;
+  logic [7:0] limit_copy_3;
+  logic [7:0] limit_copy_4;
+
+  assign limit_write_2 = cfg_issue && cfg_lb_write && cfg_lb_mask[3] && cfg_lb_index == deq_stage_link[2];
+  assign limit_write_4 = cfg_issue && cfg_lb_write && cfg_lb_mask[3] && cfg_lb_index == deq_stage_link[4];
+
+  always_ff @(posedge clk) begin
+    limit_copy_3 <= limit_write_2 ? cfg_lb_wdata[31:24] : deq_word[31:24];
+    limit_copy_4 <= limit_copy_3;
+    limit_copy_5 <= limit_write_4 ? cfg_lb_wdata[31:24] : limit_copy_4;
   end
 
   // age tags, as for the flow meters but with an epoch of 2^19 cycles
