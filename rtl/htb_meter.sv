@@ -42,22 +42,57 @@ module htb_meter (
   logic [1:0]       read_enable;
   logic [1:0][63:0] read_data;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      htb_sram u_sram (
-        .clk           (clk),
-        .rw_enable     (rw_enable[bank]),
-        .rw_write      (rw_write),
-        .rw_mask       (rw_mask[4*half +: 4]),
-        .rw_address    (rw_address),
-        .rw_write_data (rw_write_data[32*half +: 32]),
-        .rw_read_data  (rw_read_data[bank][32*half +: 32]),
-        .read_enable   (read_enable[bank]),
-        .read_address  (stage_flow[1][7:0]),
-        .read_data     (read_data[bank][32*half +: 32])
-      );
-    end
-  end
+  htb_sram fm_b0_w0 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[0]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[3:0]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[31:0]),
+    .rw_read_data  (rw_read_data[0][31:0]),
+    .read_enable   (read_enable[0]),
+    .read_address  (stage_flow[1][7:0]),
+    .read_data     (read_data[0][31:0])
+  );
+
+  htb_sram fm_b0_w1 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[0]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[7:4]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[63:32]),
+    .rw_read_data  (rw_read_data[0][63:32]),
+    .read_enable   (read_enable[0]),
+    .read_address  (stage_flow[1][7:0]),
+    .read_data     (read_data[0][63:32])
+  );
+
+  htb_sram fm_b1_w0 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[1]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[3:0]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[31:0]),
+    .rw_read_data  (rw_read_data[1][31:0]),
+    .read_enable   (read_enable[1]),
+    .read_address  (stage_flow[1][7:0]),
+    .read_data     (read_data[1][31:0])
+  );
+
+  htb_sram fm_b1_w1 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[1]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[7:4]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[63:32]),
+    .rw_read_data  (rw_read_data[1][63:32]),
+    .read_enable   (read_enable[1]),
+    .read_address  (stage_flow[1][7:0]),
+    .read_data     (read_data[1][63:32])
+  );
 
   // traffic read in cycle 1
   assign read_enable[0] = stage_valid[1] && stage_metered[1] && !stage_flow[1][8];

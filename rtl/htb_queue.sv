@@ -61,20 +61,31 @@ module htb_queue #(
   logic [7:0]              lq_read_address;
   logic [1:0][31:0]        lq_read_data;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_lq
-    htb_sram u_sram (
-      .clk           (clk),
-      .rw_enable     (lq_rw_enable[bank]),
-      .rw_write      (1'b1),
-      .rw_mask       (4'hf),
-      .rw_address    (lq_rw_address),
-      .rw_write_data ({4'd0, lq_write_word}),
-      .rw_read_data  (),
-      .read_enable   (lq_read_enable[bank]),
-      .read_address  (lq_read_address),
-      .read_data     (lq_read_data[bank])
-    );
-  end
+  htb_sram lq_b0 (
+    .clk           (clk),
+    .rw_enable     (lq_rw_enable[0]),
+    .rw_write      (1'b1),
+    .rw_mask       (4'hf),
+    .rw_address    (lq_rw_address),
+    .rw_write_data ({4'd0, lq_write_word}),
+    .rw_read_data  (),
+    .read_enable   (lq_read_enable[0]),
+    .read_address  (lq_read_address),
+    .read_data     (lq_read_data[0])
+  );
+
+  htb_sram lq_b1 (
+    .clk           (clk),
+    .rw_enable     (lq_rw_enable[1]),
+    .rw_write      (1'b1),
+    .rw_mask       (4'hf),
+    .rw_address    (lq_rw_address),
+    .rw_write_data ({4'd0, lq_write_word}),
+    .rw_read_data  (),
+    .read_enable   (lq_read_enable[1]),
+    .read_address  (lq_read_address),
+    .read_data     (lq_read_data[1])
+  );
 
   // descriptor store
   logic [1:0]              ds_rw_enable;
@@ -86,22 +97,57 @@ module htb_queue #(
   logic [7:0]              ds_read_address;
   logic [1:0][63:0]        ds_read_data;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_ds
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      htb_sram u_sram (
-        .clk           (clk),
-        .rw_enable     (ds_rw_enable[bank] && ds_rw_half[half]),
-        .rw_write      (1'b1),
-        .rw_mask       (ds_rw_mask[4*half +: 4]),
-        .rw_address    (ds_rw_address),
-        .rw_write_data (ds_write_data[32*half +: 32]),
-        .rw_read_data  (),
-        .read_enable   (ds_read_enable[bank]),
-        .read_address  (ds_read_address),
-        .read_data     (ds_read_data[bank][32*half +: 32])
-      );
-    end
-  end
+  htb_sram ds_b0_w0 (
+    .clk           (clk),
+    .rw_enable     (ds_rw_enable[0] && ds_rw_half[0]),
+    .rw_write      (1'b1),
+    .rw_mask       (ds_rw_mask[3:0]),
+    .rw_address    (ds_rw_address),
+    .rw_write_data (ds_write_data[31:0]),
+    .rw_read_data  (),
+    .read_enable   (ds_read_enable[0]),
+    .read_address  (ds_read_address),
+    .read_data     (ds_read_data[0][31:0])
+  );
+
+  htb_sram ds_b0_w1 (
+    .clk           (clk),
+    .rw_enable     (ds_rw_enable[0] && ds_rw_half[1]),
+    .rw_write      (1'b1),
+    .rw_mask       (ds_rw_mask[7:4]),
+    .rw_address    (ds_rw_address),
+    .rw_write_data (ds_write_data[63:32]),
+    .rw_read_data  (),
+    .read_enable   (ds_read_enable[0]),
+    .read_address  (ds_read_address),
+    .read_data     (ds_read_data[0][63:32])
+  );
+
+  htb_sram ds_b1_w0 (
+    .clk           (clk),
+    .rw_enable     (ds_rw_enable[1] && ds_rw_half[0]),
+    .rw_write      (1'b1),
+    .rw_mask       (ds_rw_mask[3:0]),
+    .rw_address    (ds_rw_address),
+    .rw_write_data (ds_write_data[31:0]),
+    .rw_read_data  (),
+    .read_enable   (ds_read_enable[1]),
+    .read_address  (ds_read_address),
+    .read_data     (ds_read_data[1][31:0])
+  );
+
+  htb_sram ds_b1_w1 (
+    .clk           (clk),
+    .rw_enable     (ds_rw_enable[1] && ds_rw_half[1]),
+    .rw_write      (1'b1),
+    .rw_mask       (ds_rw_mask[7:4]),
+    .rw_address    (ds_rw_address),
+    .rw_write_data (ds_write_data[63:32]),
+    .rw_read_data  (),
+    .read_enable   (ds_read_enable[1]),
+    .read_address  (ds_read_address),
+    .read_data     (ds_read_data[1][63:32])
+  );
 
   // Every queue word write is also offered to each request that read the
   // same link earlier and writes it later, so a read-modify-write always

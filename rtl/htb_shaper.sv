@@ -54,22 +54,57 @@ module htb_shaper #(
   logic [7:0]       read_address;
   logic [1:0][63:0] read_data;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      htb_sram u_sram (
-        .clk           (clk),
-        .rw_enable     (rw_enable[bank] && rw_half[half]),
-        .rw_write      (rw_write),
-        .rw_mask       (rw_mask[4*half +: 4]),
-        .rw_address    (rw_address),
-        .rw_write_data (rw_write_data[32*half +: 32]),
-        .rw_read_data  (rw_read_data[bank][32*half +: 32]),
-        .read_enable   (read_enable[bank]),
-        .read_address  (read_address),
-        .read_data     (read_data[bank][32*half +: 32])
-      );
-    end
-  end
+  htb_sram lb_b0_w0 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[0] && rw_half[0]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[3:0]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[31:0]),
+    .rw_read_data  (rw_read_data[0][31:0]),
+    .read_enable   (read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (read_data[0][31:0])
+  );
+
+  htb_sram lb_b0_w1 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[0] && rw_half[1]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[7:4]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[63:32]),
+    .rw_read_data  (rw_read_data[0][63:32]),
+    .read_enable   (read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (read_data[0][63:32])
+  );
+
+  htb_sram lb_b1_w0 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[1] && rw_half[0]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[3:0]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[31:0]),
+    .rw_read_data  (rw_read_data[1][31:0]),
+    .read_enable   (read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (read_data[1][31:0])
+  );
+
+  htb_sram lb_b1_w1 (
+    .clk           (clk),
+    .rw_enable     (rw_enable[1] && rw_half[1]),
+    .rw_write      (rw_write),
+    .rw_mask       (rw_mask[7:4]),
+    .rw_address    (rw_address),
+    .rw_write_data (rw_write_data[63:32]),
+    .rw_read_data  (rw_read_data[1][63:32]),
+    .read_enable   (read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (read_data[1][63:32])
+  );
 
   // dequeue stages
   always_ff @(posedge clk or negedge rst_n) begin
