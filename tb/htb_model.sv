@@ -179,7 +179,6 @@ package htb_model_pkg;
   // every alignment of the time base still consistent with what was seen
   class htb_meter_ensemble;
     htb_meter_model member[$];
-    int             errors;
 
     function void align(htb_meter_model base, longint low, longint high);
       member.delete();
@@ -225,7 +224,6 @@ package htb_model_pkg;
     function bit narrow(longint low_cycle, longint high_cycle, bit [31:0] value);
       foreach (member[i])
         if (member[i].alive) begin
-          longint now_low, now_high;
           bit [31:0] distance;
           distance = value - member[i].now_at(low_cycle);
           if (longint'(distance) > high_cycle - low_cycle)

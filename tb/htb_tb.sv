@@ -114,7 +114,6 @@ module htb_tb;
 
   htb_settings       settings = new();
   htb_meter_ensemble meters = new();
-  htb_meter_model    meter_base;
   int num_links = 384;
   int links_per_port = 48;
 
@@ -146,7 +145,6 @@ module htb_tb;
   longint count_sent = 0;
   longint count_released = 0;
   longint count_malformed = 0;
-  longint port_sent[8];
 
   // traffic knobs
   int enq_gap_percent = 0;
@@ -176,7 +174,6 @@ module htb_tb;
 
   // reset state seen by the monitor
   longint core_release_cycle = -1000000;
-  bit     core_in_reset = 1;
   longint last_deq_show[8];
 
   function automatic logic [63:0] pack(htb_descriptor d);
@@ -371,7 +368,6 @@ module htb_tb;
       return;
     end
     port = port_of(d.link);
-    port_sent[port]++;
     last_deq_show[port] = show_cycle;
 
     if (data[29:16] !== 14'(d.length) || data[32:30] !== 3'(d.ingress) || data[35:33] !== 3'(port) ||
