@@ -42,9 +42,8 @@ module htb_ahb (
   logic   transfer;
   logic   word_access;
 
-  // The core reset clears the ready flag without a clock. The slave reads
-  // it only through two more flops, which the core reset leaves alone, so
-  // its own state never sees that edge unsynchronized.
+  // the slave reads the ready flag through two more flops that the core
+  // reset leaves alone, because the core reset clears the flag without a clock
   htb_sync u_ready_flag (
     .clk   (hclk),
     .rst_n (core_rst_n),

@@ -83,9 +83,8 @@ module htb_config #(
     end
   end
 
-  // request edge
-  // The synchronizer and the previous value reset to one, so a request
-  // left high across a core reset shows no rising edge and is ignored.
+  // the synchronizer and the previous value reset to one, which hides a
+  // request left high across a core reset
   htb_sync #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (
@@ -486,8 +485,7 @@ module htb_config #(
     end
   end
 
-  // Read data and error cross without reset. The acknowledge qualifies
-  // them, and they stay still from here until the next request.
+  // read data and error cross without reset, qualified by the acknowledge
   always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       access_error <= decode_error;

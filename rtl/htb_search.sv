@@ -20,9 +20,9 @@ module htb_search #(
   localparam int GROUPS = (LINKS_PER_PORT + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int GROUP_SLOTS = 8;
 
-  // A winning port sits out while its link goes round the loop: the timer
-  // is written in cycle 7, compared in cycle 8 and searched in cycle 9, so
-  // the port may win again from cycle 10 with its own winner in view.
+  // a winning port sits out until its link is back in the candidate
+  // register, after the timer write in cycle 7, the compare in cycle 8 and
+  // the search in cycle 9
   localparam int TIMER_WRITE_CYCLE = 7;
   localparam int HOLD_CYCLES = TIMER_WRITE_CYCLE + 2;
 
@@ -230,9 +230,8 @@ module htb_search #(
   assign win_port = chosen_port;
   assign win_link = candidate_link[chosen_port];
 
-  // Wins fall in the first cycle of each two-cycle slot. The first slot
-  // starts in the cycle in which the core reset is first seen released,
-  // as it does for the rest of the core.
+  // wins fall in the first cycle of a slot, and the first slot starts in
+  // the first cycle after the core reset's release, as in the rest of the core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_first <= 1'b1;

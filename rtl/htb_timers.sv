@@ -38,9 +38,8 @@ module htb_timers #(
 
   assign now = base_time;
 
-  // Each port compares against its own copy of the low 21 bits, which
-  // count in step with the time base. Synthesis must keep the copies
-  // apart, because one register cannot drive all the comparators.
+  // each port compares against its own copy of the low 21 bits to limit
+  // the fanout, and synthesis must keep the copies apart
   logic [PORTS-1:0][20:0] port_time;
 
   always_ff @(posedge clk or negedge rst_n) begin
