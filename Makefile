@@ -18,8 +18,8 @@ LOAD = flow/load.tcl
 
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
-.PHONY: all setup synth floorplan place timing picture check-floorplan early clean versions FORCE
-all: timing picture
+.PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE
+all: timing gds picture
 
 # A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
 # so its date moves only with the content.
@@ -46,40 +46,68 @@ $(SYNTH_DIR)/htb.v: $(STAMPS)/synth.sum
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(SYNTH_DIR)/files.txt) 2>&1 | tee $(SYNTH_DIR)/synth.log > /dev/null
 
 # layout stages, each saving a database and a DEF
-STAGES = 1_floorplan 2_scan 3_global_place 4_scan_stitch 5_detail_place
+STAGES = 1_floorplan 2_scan 3_global_place 4_scan_stitch 5_detail_place \
+	6_cts 7_cts_repair 8_global_route 9_detail_route 10_fill 11_eco
 SCRIPT_1_floorplan = flow/floorplan.tcl
 SCRIPT_2_scan = flow/scan_replace.tcl
 SCRIPT_3_global_place = flow/global_place.tcl
 SCRIPT_4_scan_stitch = flow/scan_stitch.tcl
 SCRIPT_5_detail_place = flow/detail_place.tcl
+SCRIPT_6_cts = flow/cts.tcl
+SCRIPT_7_cts_repair = flow/cts_repair.tcl
+SCRIPT_8_global_route = flow/global_route.tcl
+SCRIPT_9_detail_route = flow/detail_route.tcl
+SCRIPT_10_fill = flow/fill.tcl
+SCRIPT_11_eco = flow/eco.tcl
 INPUT_1_floorplan = $(SYNTH_DIR)/htb.v flow/pdn.tcl
 INPUT_2_scan = $(FLOW_DIR)/1_floorplan.odb
 INPUT_3_global_place = $(FLOW_DIR)/2_scan.odb
 INPUT_4_scan_stitch = $(FLOW_DIR)/3_global_place.odb
 INPUT_5_detail_place = $(FLOW_DIR)/4_scan_stitch.odb
+INPUT_6_cts = $(FLOW_DIR)/5_detail_place.odb tools/tools.mk
+INPUT_7_cts_repair = $(FLOW_DIR)/6_cts.odb
+INPUT_8_global_route = $(FLOW_DIR)/7_cts_repair.odb
+INPUT_9_detail_route = $(FLOW_DIR)/8_global_route.odb
+INPUT_10_fill = $(FLOW_DIR)/9_detail_route.odb
+INPUT_11_eco = $(FLOW_DIR)/10_fill.odb
 
 define stage
-$$(eval $$(call content,$(1),$(SCRIPT_$(1)) $(INPUT_$(1)) $(LOAD) $(FUNC_SDC) $(KIT_DIR)/done))
+$$(eval $$(call content,$(1),$(SCRIPT_$(1)) $(INPUT_$(1)) $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
 $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sum
-	mkdir -p $(FLOW_DIR)/logs
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	STAGE=$(1) $$(call layout,$(SCRIPT_$(1))) 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null
 endef
 $(foreach s,$(STAGES),$(eval $(call stage,$(s))))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_detail_place.odb
+cts: $(FLOW_DIR)/7_cts_repair.odb
+route: $(FLOW_DIR)/9_detail_route.odb
+final: $(FLOW_DIR)/11_eco.odb
+
+# GDS from the final DEF, with the layouts of the cells and macros
+GDS_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(KIT_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/11_eco.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ \
+		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+		2>&1 | tee $(FLOW_DIR)/logs/gds.log | tail -1
 
 # slow corner timing after placement
-$(eval $(call content,timing,flow/report_timing.tcl $(FLOW_DIR)/5_detail_place.odb $(LOAD) $(FUNC_SDC)))
+$(eval $(call content,timing,flow/report_timing.tcl $(FLOW_DIR)/5_detail_place.odb $(LOAD) $(FUNC_SDC) $(SHIFT_SDC)))
 timing: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(STAMPS)/timing.sum
 	mkdir -p $(FLOW_DIR)/reports
 	$(call layout,flow/report_timing.tcl) 2>&1 | tee $(FLOW_DIR)/logs/timing.log | grep "^cells"
 
-# layout picture
-picture: $(FLOW_DIR)/5_detail_place.png
+# layout pictures
+picture: $(FLOW_DIR)/5_detail_place.png $(FLOW_DIR)/final.png
 $(FLOW_DIR)/5_detail_place.png: $(FLOW_DIR)/5_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/picture.log > /dev/null
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds=$< -rd out=$@ -rd width=900 2>&1 | tee $(FLOW_DIR)/logs/picture_final.log | tail -1
 
 PLACED_DEF ?= $(FLOW_DIR)/5_detail_place.def
 check-floorplan: $(FLOW_DIR)/5_detail_place.odb

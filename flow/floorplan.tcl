@@ -85,7 +85,8 @@ make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
 # macro groups
-# Each table is found by its unit and the bank and half of its wrapper instance.
+# Each table is found by the plan's instance name (fm_b0_w0) or by its unit and the bank and
+# half of its generate blocks.
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
@@ -97,7 +98,11 @@ foreach inst $macros {
     set name [$inst getName]
     if {[$inst getMaster] ne $sram_master} { error "unexpected macro $name" }
     set name [string map {\\ {}} $name]
-    if {[regexp {^u_meter\.g_bank\[([01])\]\.g_half\[([01])\]} $name -> bank word]} {
+    if {[regexp {(fm|lb|ds)_b([01])_w([01])} $name -> table bank word]} {
+        dict set slot $table $bank $word $inst
+    } elseif {[regexp {lq_b([01])} $name -> bank]} {
+        dict set slot lq 0 $bank $inst
+    } elseif {[regexp {^u_meter\.g_bank\[([01])\]\.g_half\[([01])\]} $name -> bank word]} {
         dict set slot fm $bank $word $inst
     } elseif {[regexp {^u_shaper\.g_bank\[([01])\]\.g_half\[([01])\]} $name -> bank word]} {
         dict set slot lb $bank $word $inst
