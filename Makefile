@@ -1,4 +1,7 @@
+.DEFAULT_GOAL := all
 include tools/tools.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+-include models/model.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
