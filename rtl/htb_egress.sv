@@ -19,6 +19,7 @@ module htb_egress (
 
   // queue behind the output register
   logic [DEPTH-1:0][63:0] entry;
+  logic [63:0]            head_entry;
   logic [1:0]             read_pointer;
   logic [1:0]             write_pointer;
   logic [2:0]             count;
@@ -49,8 +50,16 @@ module htb_egress (
   end
 
   always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= enter_data;
+    for (int i = 0; i < DEPTH; i++)
+      if (push && write_pointer == 2'(i))
+        entry[i] <= enter_data;
+  end
+
+  always_comb begin
+    head_entry = entry[0];
+    for (int i = 1; i < DEPTH; i++)
+      if (read_pointer == 2'(i))
+        head_entry = entry[i];
   end
 
   // output register
@@ -63,7 +72,7 @@ module htb_egress (
 
   always_ff @(posedge clk) begin
     if (pop)
-      deq_data <= entry[read_pointer];
+      deq_data <= head_entry;
     else if (output_free && enter_valid)
       deq_data <= enter_data;
   end
