@@ -22,11 +22,12 @@ foreach inst [$block getInsts] {
 }
 
 # repairs
-# Only new, resized and moved cells get new wires. The rest keep their routes, so that the
-# extracted timing stays close.
+# Limits keep a 5% margin, since sign-off's extraction reads a little above this one. Only new,
+# resized and moved cells get new wires. The rest keep their routes, so that the extracted timing
+# stays close.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_scan_enable
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05

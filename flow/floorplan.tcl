@@ -186,10 +186,12 @@ foreach inst $macros {
 
 # channel keep-outs
 # Soft blockages keep the placer out of the channels, so that their mouths stay free for the router.
+# The link queue row is blocked one channel wider on each side, since the corners where it meets
+# the upper rows carried the last global route overflow.
 set upper_bottom [expr {[lindex $row_top 1] - $sram_height}]
 set blockages [list \
     [list $core_left $upper_bottom $core_right $core_top] \
-    [list $ds_x $lowest [expr {$ds_x + $column_step + $sram_width}] $upper_bottom]]
+    [list [expr {$ds_x - $channel}] $lowest [expr {$ds_x + $column_step + $sram_width + $channel}] $upper_bottom]]
 foreach box $blockages {
     lassign $box x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]

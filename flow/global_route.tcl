@@ -3,13 +3,14 @@ set clock_tree_built 1
 source flow/load.tcl
 
 # layer capacity
-# Only a little capacity is held back. Cuts of 0.45 on met1 and 0.35 on met2 left overflow below
-# the macros' south edges, where the real tracks were still free.
+# Only met1 and met2 keep a little capacity back for pin access. Deeper cuts left overflow at the
+# corners of the macro channels, where the real tracks were still free, and detailed routing
+# takes under half a minute even without them.
 set_routing_layers -signal met1-met4 -clock met1-met4
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met1 0.10
+set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 global_route -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt -verbose
 
