@@ -12,8 +12,9 @@ The bank select is registered with the address, so the bank multiplexer is in
 the read cycle and adds no cycle.
 
 Each macro sits inside an ``htb_sram`` wrapper, whose instance is named after
-the macro's place in the table (``fm_b0_w0``) and which names the macro
-itself ``u_macro``.
+the macro's place in the table and which names the macro itself ``u_macro``.
+The units are instantiated as ``u_meter``, ``u_shaper`` and ``u_queue``, so
+the full path of a macro is, for example, ``u_meter.fm_b0_w0.u_macro``.
 
 Macros
 ------
@@ -42,7 +43,7 @@ Macros
      - flows 0 to 255
      - high
      - 63:32
-     - ``Tp`` (51:32), stamp[15:12] (55:52), profile (63:56)
+     - ``Tp`` (51:32), stamp[15:12] (55:52), profile (59:56)
    * - ``fm_b1_w0``
      - meter
      - 1
@@ -150,14 +151,14 @@ mask never undoes another writer's bytes.
      - Initialization sweep
    * - flow meter
      - bytes 0 to 6 (levels and stamp)
-     - byte 7 (profile)
+     - byte 7 (profile, upper four bits 0)
      - all bytes, to 0
    * - link bucket
      - bytes 0 to 2 (empty time)
      - bytes 3 to 7 (depth limit, cost, burst, overhead)
      - all bytes, to 0
    * - descriptor store
-     - bytes 0 to 7 for a new descriptor, bytes 6 and 7 for the old tail's
+     - bytes 0 to 5 for a new descriptor, bytes 6 and 7 for the old tail's
        next slot
      - none
      - none

@@ -325,14 +325,25 @@ at the rising edge. The block holds ``rel_valid``, ``rel_handle``,
 transfer. It samples ``enq_data`` only in the transfer cycle, and the buffer
 manager may drop ``enq_valid`` without a transfer.
 
-The block works in two-cycle slots. The slot phase starts when the core
-reset is released and alternates from then on. ``enq_ready`` is high only in
-the first cycle of a slot, so with ``enq_valid`` held high one descriptor is
-accepted every two cycles. ``enq_ready`` is also held low while the release
-queue could not take a handle for every descriptor already accepted and not
-yet past its verdict, while a read of ``LINK_DEPTH`` needs the queue table's
-read port, and during and after a core reset until the initialization sweep
-has ended. One descriptor can be sent every two cycles.
+The block works in two-cycle slots. The first cycle of a slot is the first
+cycle after the core reset synchronizer releases, and every second cycle
+after it. A write of ``TIME`` does not move the phase. ``enq_ready`` is high
+only in the first cycle of a slot, so with ``enq_valid`` held high one
+descriptor is accepted every two cycles. One descriptor can be sent every two
+cycles.
+
+``enq_ready`` is also held low for one slot in these cases:
+
+* the release queue holds 5 handles, counting its output register, and
+  ``enq_ready`` stays low while the handles waiting and the descriptors
+  accepted but not yet past their verdict would fill it;
+* a read of ``LINK_DEPTH`` needs the queue table's read port, once for each
+  read;
+* a write of ``FLOW_PROFILE`` meets the meter read of a descriptor of the same
+  flow, once for each such write.
+
+It is low from the assertion of ``rst_n`` until the initialization sweep has
+ended.
 
 Wire size
 ~~~~~~~~~
@@ -381,12 +392,14 @@ descriptors were accepted.
 
 A descriptor holds a slot, and counts in its link's depth, from its
 admission (cycle 6 after its acceptance) until its link wins the search for
-it and the queue word is written back (cycle 3 after the win). An admission
-sees every slot freed by a write-back two or more cycles earlier and none
-freed in the same cycle. Seen from the ports, with the output queue empty and
-``deq_ready`` high, a descriptor whose ``deq_valid`` first rises at or before
-cycle 6 after the acceptance of another has freed its slot for that one,
-and one that rises later has not.
+it and the queue word is written back (cycle 3 after the win). The admission
+counts in the link's depth every descriptor admitted before it and leaves
+out every one whose write-back came in an earlier cycle. It finds a free slot
+only among the slots freed three or more cycles earlier, because the free-slot
+search is registered. Seen from the ports, with the output queue empty and
+``deq_ready`` high, a descriptor first shown on ``deq_valid`` in cycle ``k``
+after the acceptance of another one has left the link's depth for that one if
+``k`` is at most 6, and has freed its slot for it if ``k`` is at most 4.
 
 Flow meter
 ~~~~~~~~~~
@@ -438,7 +451,8 @@ sent at time ``t`` (the time base in cycle 4 after the win)::
 
 The link may win again once the time base has reached ``next``, that is
 from the first cycle in which ``(TIME[20:0] - next) mod 2^21`` is below
-2^20, or at once if that already holds when the timer is written. A link with
+2^20, or at once if that already holds when the timer is written. The shaper
+takes the overhead for ``B`` from the link's word as read at the win. A link with
 ``C = 0`` is unshaped. A link becomes old by the rule for flows, with the
 link epoch ``TIME[20:19]`` (2^19 cycles, 5.04 ms), and is old after a core
 reset. ``256 * tau + B * C`` must stay below 2^20 cycles for the largest
@@ -461,7 +475,10 @@ the first link after the last link that won on the port, in increasing link
 ID with wrap. One port wins in the first cycle of a slot, chosen in round
 robin after the last port that won, among the ports that have a candidate,
 whose ``pause`` was low in the previous cycle, that are not in debt, for
-which the output queue has room, and that have not won in the last 10 cycles.
+which the output queue has room, and whose last win was at least 10 cycles
+earlier. The output queue holds 4 descriptors, counting its output register,
+and a port has room while the descriptors waiting and those won and not yet
+in it leave one place free.
 The winning link sends the oldest descriptor that it holds.
 
 Descriptors of one link leave in the order in which they were accepted. The
@@ -521,7 +538,7 @@ and writing them has no effect.
      - ``STATUS``
      - RO
      - 0x0180_0001
-     - [0] core ready, [24:16] ``NUM_LINKS``
+     - [0] core ready, [25:16] ``NUM_LINKS``
    * - 0x0008
      - ``TIME``
      - RW
@@ -712,7 +729,7 @@ the order is free, either result is correct.
      - As for one link, by the admission rule.
    * - Two dequeues of one link
      - Cannot meet, because a link in flight is not a candidate.
-   * - Two wins of one port within 10 cycles
+   * - Two wins of one port less than 10 cycles apart
      - Cannot happen. The port's winning link is a candidate again for the
        port's next win.
    * - A configuration write and traffic (``FLOW_PROFILE``, ``LINK_SHAPE``,
@@ -725,13 +742,20 @@ the order is free, either result is correct.
    * - A configuration read and traffic
      - ``LINK_DEPTH[25:16]`` is the depth at some cycle between the address
        phase and the response. Counters and ``TIME`` likewise.
+   * - A change of a link's overhead while it holds descriptors
+     - The meter charged each descriptor with the overhead read at its
+       acceptance, and the link and port buckets charge it with the overhead
+       read at its win.
    * - A read and a write of one table row in the same cycle
-     - The read returns the written bytes with the unwritten bytes from
-       before. Never visible at the ports.
+     - The read data of that macro is not used, so nothing is visible at the
+       ports. A profile write that would meet a read waits one slot (see
+       Handshakes), a link write that would meet the win of its link waits
+       one slot, and the other cases take the word from the request in
+       flight.
    * - A write of ``TIME`` while traffic runs
      - A descriptor whose time is taken before the load uses the old time
        base, one after it the new. A load that moves the time base forward
-       by less than 2^21 cycles acts as an idle gap of that length. Any other
+       by less than 2^20 cycles acts as an idle gap of that length. Any other
        load affects only colors and departure times: a link or port can wait
        up to 2^20 cycles and a flow can be taken as full, while every other
        rule in this document still holds.
