@@ -1,0 +1,221 @@
+Lublin-HTB design review
+========================
+
+The plan was reviewed against the requirements before design work began, and
+reviewed again later with four further cases (S1 to S4). Each row gives the
+failing case, its severity, the fix now in the design or the reason for none,
+and the bench run (``test=NAME``) or layout run that covers it. Layout runs are
+numbered as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two descriptors of one flow accepted two cycles apart against a
+       100-byte bucket both passed as green, because the second read the
+       meter word before the first wrote back.
+     - serious
+     - Time from the descriptor two or four ahead in cycle 3, its levels in
+       cycle 5, and add, cap, color and debit as a two-cycle loop.
+     - ``test=meter``, pipeline model
+   * - R2
+     - A drop queued in cycle 7 first showed on ``rel_valid`` in cycle 8.
+     - serious
+     - The release link's output register is loaded in cycle 6 and is the
+       verdict register.
+     - ``test=workload`` (verdict latency), ``test=meter``
+   * - R3
+     - With ``enq_valid`` held high every acceptance waited a cycle in a skid
+       register, giving verdicts in cycle 8 or later.
+     - serious
+     - ``enq_ready`` registered from the slot phase and raised only in the
+       cycle whose acceptance enters the ingress register.
+     - ``test=workload``
+   * - R4
+     - The store word could not hold every field and a pointer in bytes of
+       its own (72 bits).
+     - serious
+     - Link ID and egress port come from the winning link, and a descriptor
+       whose port or link is wrong is dropped as malformed.
+     - ``test=admission``
+   * - R5
+     - A 64-byte frame with overhead -24 gave 84 wire bytes instead of 64.
+     - serious
+     - Wire size is length plus 20 plus overhead, then raised to 64.
+     - ``test=meter``
+   * - R6
+     - On a shaped port a low-priority link won while the high-priority
+       link's port debit was still in flight.
+     - serious
+     - A port that wins stays out of the arbiter until its debit is visible.
+     - ``test=priority``
+   * - R7
+     - A synchronizer on ``hresetn`` lost the first access after the reset.
+     - serious
+     - The slave is reset directly from the pin, and the release is timed as
+       a recovery check.
+     - ``test=reset_fabric``
+   * - R8
+     - A reset on one side of the crossing cleared data the other side was
+       taking in, so the core wrote zero to address 0 or the slave returned
+       zero with OKAY.
+     - serious
+     - Four-phase handshake, crossing registers without reset, the receiver's
+       own copy, and ERROR while the core is not ready.
+     - ``test=reset_crossing``, ``test=reset_both``
+   * - R9
+     - A flow idle for 2^24 + 1,000 cycles saw 1,000 cycles of refill, and a
+       link idle for half a wrap stalled.
+     - serious
+     - Age tags with old bits, port buckets clamped, sticky eligible flags.
+     - ``test=wrap``
+   * - R10
+     - A profile written between a flow's read and write-back was undone by
+       the write-back.
+     - serious
+     - Configuration and state fields in separate bytes, each writer masking
+       the other's.
+     - ``test=config``, pipeline model
+   * - R11
+     - Six macros with their channels needed 3,319 um of a 3,300 um die.
+     - serious
+     - 30 um outer channels: 3,238.68 um of a 3,240.70 um core, checked by the
+       floorplan script.
+     - run 1, floorplan
+   * - R12
+     - Search, arbiter and route in dequeue cycle 0 came to 9.6 to 11.6 ns.
+     - serious
+     - Each port's search registers its candidate before cycle 0.
+     - run 7, routed timing at the slow corner
+   * - R13
+     - Dequeue cycle 2 needed 5.1 ns after the falling edge, and cycle 3 held
+       a multiply and add of 8.2 to 9.7 ns.
+     - serious
+     - Raw fields registered in cycle 2, wire size in cycle 3, debit over
+       cycles 4 and 5, timer in cycle 7.
+     - run 7, ``test=workload`` (output latency)
+   * - R14
+     - The link depth limit had no place in any word.
+     - minor
+     - Byte 3 of the link bucket word, read by the enqueue in cycle 1.
+     - ``test=admission``
+   * - R15
+     - With ``rel_ready`` low and every descriptor red, three handles had
+       nowhere to go.
+     - minor
+     - ``enq_ready`` needs room for every descriptor not yet past its
+       verdict.
+     - ``test=meter``, slot model
+   * - R16
+     - The queue word's write port could be booked twice, and a newly filled
+       link could be read while being written.
+     - minor
+     - The schedule gives each write its own port cycle, and a link is set
+       backlogged after its writes.
+     - ``test=admission``, slot model
+   * - R17
+     - Setting ``NUM_LINKS`` to reach a cell count was read as logic added to
+       reach a size.
+     - none
+     - No fault. The link count sets capacity within the range that the
+       requirements allow. At 256 links or fewer the bank map must be revised.
+     - none needed
+   * - S1
+     - A configuration write and a traffic read of one row in the same cycle
+       read undefined data, which a behavioural memory hides.
+     - serious
+     - No read of a row written in the same cycle is used. Profile and link
+       writes wait one slot, the queue word is snooped, and the depth limit is
+       taken from the dequeue's copy.
+     - ``test=config``, ``test=admission``, pipeline model
+   * - S2
+     - A two-bit age tag wraps, so a flow idle for four epochs looked fresh.
+     - serious
+     - A sticky old bit, set at an epoch change when the tag is two behind,
+       cleared only by a write-back. No scrubber.
+     - ``test=wrap``
+   * - S3
+     - The core-ready flag, cleared without a clock, fell into the setup
+       window of the slave's registers.
+     - serious
+     - The slave reads the flag only through two ``hclk`` flops that
+       ``rst_n`` does not clear.
+     - ``test=reset_core``, ``test=reset_crossing``
+   * - S4
+     - A port returned to the arbiter before its winning link, so a
+       low-priority link took every second win.
+     - serious
+     - The port is held out until cycle 10, when its winner is in the search
+       again.
+     - ``test=priority``
+
+Model counterexamples
+---------------------
+
+Each rule below was taken out of a protocol model in turn, and the checker
+found the case given. Every rule is in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 30 18
+
+   * - ID
+     - Case without the rule
+     - Rule
+     - Covered by
+   * - M1
+     - Three dropped descriptors in flight, release link held off, a release
+       queue with room for two: a handle is lost.
+     - room for every descriptor before its verdict
+     - ``test=meter``
+   * - M2
+     - A dequeue frees the old tail before the enqueue's pointer write
+       lands, which then hits a free slot.
+     - the enqueue builds its pointer from the newest queue word
+     - ``test=queue_race``
+   * - M3
+     - A link set backlogged at admission wins before its descriptor is
+       written.
+     - backlogged after the writes of cycles 7 and 8
+     - ``test=admission``
+   * - M4
+     - A red descriptor's levels are not handed on, so the one two behind
+       takes time and levels from different descriptors.
+     - red descriptors forward their refill
+     - ``test=meter``
+   * - M5
+     - A write-back of the whole meter word restores the old profile.
+     - byte lanes
+     - ``test=config``
+   * - M6
+     - A profile write meets the enqueue read of its flow.
+     - the write waits one slot
+     - ``test=config``
+   * - M7
+     - A link write meets the dequeue read of its link.
+     - the write waits one slot
+     - ``test=config``
+   * - M8
+     - An enqueue read of the depth limit meets the empty-time write-back.
+     - the limit from the dequeue's copy
+     - ``test=admission``
+   * - M9
+     - Descriptors to one link every slot: the fifth is admitted against a
+       stale depth.
+     - queue word writes offered to the link's requests in flight
+     - ``test=admission``
+   * - M10
+     - Depth limit 1, two descriptors in consecutive slots: both admitted.
+     - count the descriptor two ahead
+     - ``test=admission``
+   * - M11
+     - The enqueue writes the head's next pointer in the dequeue's cycle 2,
+       after the dequeue read it.
+     - the pointer written in cycle 2 is forwarded
+     - ``test=queue_race``
