@@ -29,7 +29,7 @@ type
     kind: kind_t;
   end;
 
-  -- store writes leave through the store's write port in issue order
+  -- store writes leave through the store's write port in the order they were made
   write_kind_t: enum { WRITE_DESCRIPTOR, WRITE_POINTER };
   write_t: record
     kind: write_kind_t;
