@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full design. Timing is at the slow corner for
+setup and at the fast corner for hold, taken where the column says. Overflow is the global
+route's, in tracks over the adjusted capacity after repair. Cells leave out taps, fill and the
+macros. Utilization counts cells, taps and macros over the core.
+
+====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
+Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   Cells   Util.
+====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
+1     01      placement        placement, LEF    +0.181     0         n/a        n/a       n/a   81,070  56%
+2     01      placement        placement         -0.591     -12.9     n/a        n/a       n/a   85,265  56%
+3     02      global route     global route      +0.225     0         +0.114     3839      n/a   n/a     n/a
+4     02      global route     global route      -0.101     -0.1      +0.115     788       n/a   n/a     n/a
+5     03      GDS              sign-off          +0.354     0         +0.101     88        0     91,632  57%
+6     04      GDS              sign-off          +0.307     0         +0.098     59        0     n/a     57%
+7     05      GDS              extraction        +0.213     0         +0.133     67        0     n/a     57%
+8     05      GDS              sign-off          +0.303     0         +0.128     0         0     91,302  57%
+====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
+
+Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
+blockage of record 05, and run 8 also has the smaller layer adjustments. "Placement, LEF" is
+the wire model that the placement stages used before run 2. Clocks were ideal in runs 1 and 2.
