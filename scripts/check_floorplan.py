@@ -11,6 +11,7 @@ SOUTH_KEEPOUT = 300.0
 UTILIZATION = (0.50, 0.65)
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 CORE_CHAINS = 8
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds)_\d+$")
 
 
 def pin_order():
@@ -71,7 +72,7 @@ def through_buffers(net):
     for current in nets:
         for iterm in current.getITerms():
             inst = iterm.getInst()
-            if iterm.getMTerm().getName() != "A" or "__buf_" not in inst.getMaster().getName():
+            if iterm.getMTerm().getName() != "A" or not BUFFER.search(inst.getMaster().getName()):
                 continue
             out = inst.findITerm("X").getNet()
             if out is not None and out not in nets and len(nets) < 256:
