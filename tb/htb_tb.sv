@@ -174,6 +174,7 @@ module htb_tb;
 
   // reset state seen by the monitor
   longint core_release_cycle = -1000000;
+  longint release_offset = 0;
   longint last_deq_show[8];
 
   function automatic logic [63:0] pack(htb_descriptor d);
@@ -841,6 +842,7 @@ module htb_tb;
     slot_parity = -1;
     hold_check_from = cycle + 2;
     nominal = -(cycle + 2);
+    release_offset = nominal;
     base = new(settings);
     base.clear(nominal);
     meters.align(base, nominal - 2, nominal + 2);
@@ -1022,10 +1024,24 @@ module htb_tb;
       fail("dequeue slower than one descriptor every two cycles");
   endtask
 
+  // A flow that refills one frame per tick passes the first frame of every tick, which places the time
+  // base to within a cycle. It must have started from 0 in the cycle after the reset synchronizer released.
+  task automatic probe_time_zero(int flow, int profile);
+    set_profile(profile, 20'h54000, 20'h54000, 16'd84, 16'd84);
+    reg_write(addr_flow_profile(flow), profile);
+    repeat (80)
+      send(make(flow, random_link(1 + $urandom_range(6)), 64));
+    drain();
+    if (meters.offset_low() > release_offset || meters.offset_high() > release_offset + 1)
+      fail($sformatf("time base offset %0d..%0d after the core reset, expected %0d", meters.offset_low(),
+                     meters.offset_high(), release_offset));
+  endtask
+
   // meter colors, wire size and drops
   task automatic test_meter();
     int count;
     power_on();
+    probe_time_zero(60, 9);
     set_profile(2, 0, 0, 0, 0);
     set_profile(3, 0, 0, 100, 300);
     set_profile(4, 20'h02000, 20'h04000, 300, 600);
@@ -1157,8 +1173,29 @@ module htb_tb;
     reg_check(addr_link_depth(link), 32'h0000_0005, 32'h03FF_00FF);
     check_full_counts(4, 0);
 
-    // pool full, with a limited link that also meets the full pool
+    // depth limit with another link in between
     reg_write(addr_link_depth(link), 0);
+    pause_drive = 8'h08;
+    wait_cycles(4);
+    link = 3 * links_per_port + 9;
+    other = 3 * links_per_port + 30;
+    reg_write(addr_link_depth(link), 3);
+    repeat (6) begin
+      send(make($urandom_range(511, 200), link));
+      send(make($urandom_range(511, 200), other));
+    end
+    wait_sent();
+    wait_cycles(20);
+    reg_check(addr_link_depth(link), 32'h0003_0003, 32'h03FF_00FF);
+    reg_check(addr_link_depth(other), 32'h0006_0000, 32'h03FF_00FF);
+    pause_drive = 8'h00;
+    drain();
+    check_full_counts(4 + 3, 0);
+    reg_write(addr_link_depth(link), 0);
+
+    // pool full, with a limited link and red descriptors that also meet the full pool
+    set_profile(2, 0, 0, 0, 0);
+    reg_write(addr_flow_profile(40), 2);
     other = 2 * links_per_port + 7;
     reg_write(addr_link_depth(other), 3);
     pause_drive = 8'hFF;
@@ -1173,9 +1210,11 @@ module htb_tb;
       send(make($urandom_range(511, 100), l));
     end
     send(make($urandom_range(511, 200), other));
+    repeat (6)
+      send(make(40, random_link($urandom_range(7)), 64));
     wait_sent();
     wait_cycles(20);
-    check_full_counts(4 + 2 + 1, 16);
+    check_full_counts(4 + 3 + 2 + 1, 16);
     pause_drive = 8'h00;
     dequeue_slack = 8;
     drain();
@@ -1258,8 +1297,37 @@ module htb_tb;
       pause_rise[2] = -1;
     end
     drain();
+
+    // every link's priority read back, then one backlog per round drained in strict order
+    set_link(rate_link, 0, 0, 0);
+    set_link(burst_link, 0, 0, 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < num_links; l++)
+        reg_write(addr_priority(l), priority_pattern(l, round));
+      for (int l = 0; l < num_links; l++)
+        reg_check(addr_priority(l), priority_pattern(l, round), 32'h7);
+      pause_drive = 8'hFF;
+      wait_cycles(4);
+      for (int l = 0; l < num_links; l++)
+        send(make($urandom_range(511), l, 64));
+      wait_sent();
+      wait_cycles(30);
+      strict_ports = 8'hFF;
+      pause_drive = 8'h00;
+      drain();
+      strict_ports = 0;
+    end
     check_counters();
   endtask
+
+  // Within each group of eight the last member has a level of its own, so a write that lands on the wrong
+  // member shows. The second round takes the complement, so every level bit is read as 1 on every link.
+  function automatic bit [2:0] priority_pattern(int link, int round);
+    bit [2:0] level[8] = '{3'd2, 3'd3, 3'd6, 3'd2, 3'd3, 3'd6, 3'd3, 3'd7};
+    return (round == 0) ? level[link % 8] : ~level[link % 8];
+  endfunction
+
+  bit [7:0] strict_ports = 0;
 
   function automatic void watch(htb_descriptor d, int port, longint show_cycle);
     if (port == watch_port) begin
@@ -1273,6 +1341,13 @@ module htb_tb;
                          link_order[strict_high][i].handle));
     if (pause_rise[port] >= 0 && show_cycle > pause_rise[port] + 6)
       fail($sformatf("port %0d sent at %0d, paused since %0d", port, show_cycle, pause_rise[port]));
+
+    // backlog of one port, all candidates from the start
+    if (strict_ports[port])
+      for (int l = port * links_per_port; l < (port + 1) * links_per_port; l++)
+        if (settings.link_priority[l] < settings.link_priority[d.link] && link_order[l].size() > 0)
+          fail($sformatf("link %0d of priority %0d sent while link %0d of priority %0d holds %04h", d.link,
+                         settings.link_priority[d.link], l, settings.link_priority[l], link_order[l][0].handle));
   endfunction
 
   // back-pressure on both output links
@@ -1541,6 +1616,60 @@ module htb_tb;
     idle_flow(200, 32'h0200_03E8);
     check_counters();
     report_alignment();
+
+    every_flow_epoch(link);
+    every_link_epoch();
+    check_counters();
+  endtask
+
+  // Every flow is drained just before a flow epoch boundary. Right after it each flow must still be empty,
+  // and two epochs later each must be full again.
+  task automatic every_flow_epoch(int shaped_link);
+    bit [31:0] boundary;
+    set_profile(0, 0, 0, 16'd100, 16'd100);
+    boundary = (((now_estimate() + 32'h0001_0000) >> 22) + 1) << 22;
+    jump_to(boundary - 1600);
+    for (int round = 0; round < 3; round++) begin
+      for (int f = 0; f < 512; f++)
+        send(make(f, flow_link(f, shaped_link), 64));
+      drain();
+      if (round == 0)
+        jump_to(boundary + 200);
+      else if (round == 1)
+        jump_to(boundary + 32'h0080_0400);
+    end
+    set_profile(0, 20'hFFFFF, 20'hFFFFF, 16'hFFFF, 16'hFFFF);
+  endtask
+
+  function automatic int flow_link(int flow, int avoid);
+    int l;
+    l = flow % num_links;
+    return (l == avoid) ? l + 1 : l;
+  endfunction
+
+  // Every link is shaped and left idle for three link epochs while two keeper links go on. After that each
+  // must be old again, so a second descriptor waits only for its own debit and not for the stale empty time.
+  task automatic every_link_epoch();
+    int keeper[2];
+    keeper[0] = 5;
+    keeper[1] = 5 * links_per_port + 20;
+    for (int l = 0; l < num_links; l++)
+      set_link(l, 16'd256, 0, 0);
+    jump_to((((now_estimate() + 32'h0000_1000) >> 19) + 1) << 19);
+    for (int l = 0; l < num_links; l++)
+      send(make($urandom_range(511, 300), l, 64));
+    drain();
+    repeat (3) begin
+      jump_to(now_estimate() + 32'h0008_0000);
+      foreach (keeper[k])
+        send(make($urandom_range(511, 300), keeper[k], 64));
+      drain();
+    end
+    for (int l = 0; l < num_links; l++)
+      if (l != keeper[0] && l != keeper[1])
+        repeat (2)
+          send(make($urandom_range(511, 300), l, 64));
+    drain(6000);
   endtask
 
   // resets
@@ -1801,7 +1930,7 @@ module htb_tb;
         test_admission();
       end
       "priority": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 100000;
         test_priority();
       end
       "backpressure": begin
@@ -1813,7 +1942,7 @@ module htb_tb;
         test_config();
       end
       "wrap": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 120000;
         test_wrap();
       end
       "reset_core": begin
