@@ -287,7 +287,8 @@ module htb_meter (
   assign elapsed = time_now - last_time;
 
   logic        old_4;
-  logic [17:0] elapsed_4;
+  logic [17:0] committed_elapsed;
+  logic [17:0] peak_elapsed;
   logic [19:0] committed_rate;
   logic [19:0] peak_rate;
   logic [15:0] committed_burst_4;
@@ -297,7 +298,8 @@ module htb_meter (
 
   always_ff @(posedge clk) begin
     old_4 <= old_3;
-    elapsed_4 <= elapsed;
+    committed_elapsed <= elapsed;
+    peak_elapsed <= elapsed;
     committed_rate <= profile_cir[20*profile +: 20];
     peak_rate <= profile_pir[20*profile +: 20];
     committed_burst_4 <= profile_cbs[16*profile +: 16];
@@ -307,20 +309,28 @@ module htb_meter (
   end
 
   // cycle 4: refill
-  logic [37:0] committed_product;
-  logic [37:0] peak_product;
+  // Each product has its own copy of the elapsed time to halve the fan-out.
+  // A refill of 2^16 bytes or more always reaches the cap. It is flagged
+  // from the leading ones of the operands, and the cap is applied in cycle 5.
+  // Without the flag the product is below 2^29, so its low 29 bits are enough.
+  logic [28:0] committed_product;
+  logic [28:0] peak_product;
 
-  assign committed_product = 38'(committed_rate) * 38'(elapsed_4);
-  assign peak_product = 38'(peak_rate) * 38'(elapsed_4);
+  assign committed_product = 29'(committed_rate) * 29'(committed_elapsed);
+  assign peak_product = 29'(peak_rate) * 29'(peak_elapsed);
 
-  function automatic logic [20:0] saturate(input logic [37:0] product, input logic old);
-    if (old || product[37:29] != 9'd0)
-      return '1;
-    return product[28:8];
+  function automatic logic overflows(input logic [19:0] rate, input logic [17:0] ticks);
+    logic result;
+    result = 1'b0;
+    for (int bit_index = 9; bit_index < 18; bit_index++)
+      result |= ticks[bit_index] && (rate >> (28 - bit_index)) != 20'd0;
+    return result;
   endfunction
 
   logic [20:0] committed_refill;
   logic [20:0] peak_refill;
+  logic        committed_over;
+  logic        peak_over;
   logic [7:0]  committed_fraction;
   logic [7:0]  peak_fraction;
   logic [15:0] committed_burst_5;
@@ -329,8 +339,10 @@ module htb_meter (
   logic [19:0] table_peak_5;
 
   always_ff @(posedge clk) begin
-    committed_refill <= saturate(committed_product, old_4);
-    peak_refill <= saturate(peak_product, old_4);
+    committed_refill <= committed_product[28:8];
+    peak_refill <= peak_product[28:8];
+    committed_over <= old_4 || overflows(committed_rate, committed_elapsed);
+    peak_over <= old_4 || overflows(peak_rate, peak_elapsed);
     committed_fraction <= committed_product[7:0];
     peak_fraction <= peak_product[7:0];
     committed_burst_5 <= committed_burst_4;
@@ -391,10 +403,11 @@ module htb_meter (
   function automatic logic [19:0] refill_level(input logic [19:0] level,
                                                input logic [20:0] refill,
                                                input logic        carry,
+                                               input logic        over,
                                                input logic [15:0] burst);
     logic [21:0] sum;
     sum = 22'(level) + 22'(refill) + 22'(carry);
-    if (sum >= {2'b00, burst, 4'd0})
+    if (over || sum >= {2'b00, burst, 4'd0})
       return {burst, 4'd0};
     return sum[19:0];
   endfunction
@@ -405,8 +418,9 @@ module htb_meter (
   logic [7:0]  full_peak_fraction;
 
   always_ff @(posedge clk) begin
-    full_committed <= refill_level(level_committed, committed_refill, committed_carry[8], committed_burst_5);
-    full_peak <= refill_level(level_peak, peak_refill, peak_carry[8], peak_burst_5);
+    full_committed <= refill_level(level_committed, committed_refill, committed_carry[8],
+                                   committed_over, committed_burst_5);
+    full_peak <= refill_level(level_peak, peak_refill, peak_carry[8], peak_over, peak_burst_5);
     full_committed_fraction <= committed_carry[7:0];
     full_peak_fraction <= peak_carry[7:0];
   end
