@@ -225,6 +225,7 @@ module htb #(
   logic [2:0]        release_used;
   logic              enqueue_hold;
   logic              meter_hold;
+  logic              shaper_hold;
   logic              queue_hold;
   logic [7:0]        link_overhead;
   logic [7:0]        depth_limit;
@@ -241,7 +242,7 @@ module htb #(
   logic              drop_valid;
   logic [15:0]       drop_handle;
 
-  assign enqueue_hold = meter_hold || queue_hold;
+  assign enqueue_hold = meter_hold || shaper_hold || queue_hold;
 
   htb_ingress #(
     .NUM_LINKS (NUM_LINKS)
@@ -378,6 +379,7 @@ module htb #(
     .enqueue_bank      (stage_link[3][8]),
     .link_overhead     (link_overhead),
     .depth_limit       (depth_limit),
+    .enqueue_hold      (shaper_hold),
     .win_valid         (win_valid),
     .win_link          (win_link),
     .win_port          (win_port),

@@ -15,6 +15,7 @@ module htb_shaper #(
   input  logic              enqueue_bank,
   output logic [7:0]        link_overhead,
   output logic [7:0]        depth_limit,
+  output logic              enqueue_hold,
 
   input  logic              win_valid,
   input  logic [8:0]        win_link,
@@ -131,16 +132,20 @@ module htb_shaper #(
     end
   end
 
-  // configuration access on port 0 in phase a
-  // A write waits for the next slot when the dequeue read of the same cycle
-  // is on its row. The link is then in flight, so it cannot win again.
+  // configuration access on port 0 in phase b
+  // A write waits while the enqueue read of the same cycle is on its row,
+  // because the macro leaves such a read undefined. The next slot then takes
+  // no descriptor, so the write goes out one slot later.
   logic       cfg_busy;
+  logic       cfg_ready;
+  logic       cfg_meets_read;
   logic       cfg_issue;
-  logic       cfg_meets_win;
   logic [2:1] cfg_stage;
 
-  assign cfg_meets_win = cfg_lb_write && win_valid && win_link == cfg_lb_index;
-  assign cfg_issue = cfg_lb_req && !cfg_busy && init_done && phase_a && !cfg_meets_win;
+  assign cfg_ready = cfg_lb_req && !cfg_busy && init_done && !phase_a;
+  assign cfg_meets_read = cfg_lb_write && enqueue_read && enqueue_link == cfg_lb_index;
+  assign cfg_issue = cfg_ready && !cfg_meets_read;
+  assign enqueue_hold = cfg_ready && cfg_meets_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,11 +160,13 @@ module htb_shaper #(
     end
   end
 
-  // port 0: configuration in phase a, empty time write-back in phase b
+  // port 0: empty time write-back in phase a, configuration in phase b
+  // The write-back waits for cycle 6, where it can only meet the dequeue
+  // read of another link, since its own link is still in flight.
   logic        writeback;
-  logic [23:0] empty_time_5;
+  logic [23:0] empty_time_6;
 
-  assign writeback = deq_stage_valid[5];
+  assign writeback = deq_stage_valid[6];
 
   always_comb begin
     rw_enable = '0;
@@ -174,18 +181,18 @@ module htb_shaper #(
       rw_mask = 8'hff;
       rw_address = sweep_row;
     end else if (phase_a) begin
+      rw_enable[deq_stage_link[6][8]] = writeback;
+      rw_half = 2'b01;
+      rw_write = 1'b1;
+      rw_mask = 8'h07;
+      rw_address = deq_stage_link[6][7:0];
+      rw_write_data = {40'd0, empty_time_6};
+    end else begin
       rw_enable[cfg_lb_index[8]] = cfg_issue;
       rw_write = cfg_lb_write;
       rw_mask = cfg_lb_mask;
       rw_address = cfg_lb_index[7:0];
       rw_write_data = cfg_lb_wdata;
-    end else begin
-      rw_enable[deq_stage_link[5][8]] = writeback;
-      rw_half = 2'b01;
-      rw_write = 1'b1;
-      rw_mask = 8'h07;
-      rw_address = deq_stage_link[5][7:0];
-      rw_write_data = {40'd0, empty_time_5};
     end
   end
 
@@ -204,29 +211,12 @@ module htb_shaper #(
   assign cfg_lb_rdata = {cfg_raw[cfg_bank], 24'd0};
 
   // enqueue read: overhead and depth limit
-  // The write-back of an empty time leaves the read of its row undefined in
-  // the low half, which also holds the depth limit. The enqueue then takes
-  // the limit that the dequeue read, updated by the configuration writes
-  // made since.
-  logic             writeback_meets_read;
-  logic             limit_taken;
-  logic [7:0]       limit_copy;
-  logic [7:0]       limit_copy_5;
   logic [1:0][15:0] enqueue_raw;
   logic [1:0][7:0]  limit_stage;
 
-  assign writeback_meets_read = writeback && enqueue_read && enqueue_link == deq_stage_link[5];
-
   always_ff @(posedge clk) begin
-    limit_taken <= writeback_meets_read;
-    limit_copy <= limit_copy_5;
-  end
-
-  always_ff @(posedge clk) begin
-    enqueue_raw[0][15:8] <= read_data[0][63:56];
-    enqueue_raw[1][15:8] <= read_data[1][63:56];
-    enqueue_raw[0][7:0] <= limit_taken ? limit_copy : read_data[0][31:24];
-    enqueue_raw[1][7:0] <= limit_taken ? limit_copy : read_data[1][31:24];
+    enqueue_raw[0] <= {read_data[0][63:56], read_data[0][31:24]};
+    enqueue_raw[1] <= {read_data[1][63:56], read_data[1][31:24]};
   end
 
   assign link_overhead = enqueue_raw[enqueue_bank][15:8];
@@ -237,9 +227,9 @@ module htb_shaper #(
     depth_limit <= limit_stage[1];
   end
 
-  // no configuration write meets the dequeue read of its row
+  // no write meets a read of its row
   always_ff @(posedge clk) begin
-    if (phase_a && rw_write && |(rw_enable & read_enable))
+    if (rw_write && |(rw_enable & read_enable))
       assert (rw_address != read_address);
   end
 
@@ -264,21 +254,6 @@ module htb_shaper #(
     link_cost_3 <= deq_word[47:32];
     link_burst_3 <= deq_word[55:48];
     overhead_3 <= deq_word[63:56];
-  end
-
-  // depth limit kept for an enqueue read that meets the write-back
-  logic       limit_write_2;
-  logic       limit_write_4;
-  logic [7:0] limit_copy_3;
-  logic [7:0] limit_copy_4;
-
-  assign limit_write_2 = cfg_issue && cfg_lb_write && cfg_lb_mask[3] && cfg_lb_index == deq_stage_link[2];
-  assign limit_write_4 = cfg_issue && cfg_lb_write && cfg_lb_mask[3] && cfg_lb_index == deq_stage_link[4];
-
-  always_ff @(posedge clk) begin
-    limit_copy_3 <= limit_write_2 ? cfg_lb_wdata[31:24] : deq_word[31:24];
-    limit_copy_4 <= limit_copy_3;
-    limit_copy_5 <= limit_write_4 ? cfg_lb_wdata[31:24] : limit_copy_4;
   end
 
   // age tags, as for the flow meters but with an epoch of 2^19 cycles
@@ -308,7 +283,7 @@ module htb_shaper #(
     end else begin
       last_epoch <= now[20:19];
       for (int link = 0; link < NUM_LINKS; link++) begin
-        if (writeback && deq_stage_link[5] == 9'(link)) begin
+        if (deq_stage_valid[5] && deq_stage_link[5] == 9'(link)) begin
           tag_old[link] <= 1'b0;
           tag_epoch[link] <= time_5[20:19];
         end else if (epoch_changed && tag_stale[link]) begin
@@ -373,13 +348,10 @@ module htb_shaper #(
   end
 
   // dequeue cycle 5: debit and write-back
-  assign empty_time_5 = unshaped_5 ? {time_5, 3'd0} : base_5 + link_debit;
-
-  logic [20:0] empty_cycles_6;
-  logic [7:0]  link_burst_6;
+  logic [7:0] link_burst_6;
 
   always_ff @(posedge clk) begin
-    empty_cycles_6 <= empty_time_5[23:3];
+    empty_time_6 <= unshaped_5 ? {time_5, 3'd0} : base_5 + link_debit;
     link_burst_6 <= link_burst_5;
   end
 
@@ -393,7 +365,7 @@ module htb_shaper #(
 
   always_ff @(posedge clk) begin
     timer_write_link <= deq_stage_link[6];
-    timer_write_time <= empty_cycles_6 - {5'd0, link_burst_6, 8'd0};
+    timer_write_time <= empty_time_6[23:3] - {5'd0, link_burst_6, 8'd0};
   end
 
   // port buckets
@@ -419,7 +391,7 @@ module htb_shaper #(
       port_empty <= '0;
     end else begin
       for (int port = 0; port < 8; port++) begin
-        if (writeback && deq_stage_port[5] == 3'(port))
+        if (deq_stage_valid[5] && deq_stage_port[5] == 3'(port))
           port_empty[port] <= port_empty[port] + port_debit;
         else if (port_behind[port])
           port_empty[port] <= now_fixed_live;
