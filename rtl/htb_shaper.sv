@@ -296,6 +296,8 @@ module htb_shaper #(
   // dequeue cycle 3: wire size and age
   logic signed [15:0] wire_sum;
   logic [14:0]        wire_size;
+  logic [14:0]        port_wire_size;
+  logic [15:0]        port_cost_4;
   logic               old_4;
   logic [23:0]        empty_time_4;
   logic [15:0]        link_cost_4;
@@ -303,11 +305,16 @@ module htb_shaper #(
 
   assign wire_sum = signed'({2'b00, deq_length}) + 16'sd20 + 16'(signed'(overhead_3));
 
+  // each product has its own copy of the wire size to halve the fan-out
   always_ff @(posedge clk) begin
-    if (wire_sum < 16'sd64)
+    if (wire_sum < 16'sd64) begin
       wire_size <= 15'd64;
-    else
+      port_wire_size <= 15'd64;
+    end else begin
       wire_size <= wire_sum[14:0];
+      port_wire_size <= wire_sum[14:0];
+    end
+    port_cost_4 <= port_cost[16*deq_stage_port[3] +: 16];
     old_4 <= deq_stage_link[3] < 9'(NUM_LINKS) ? tag_old[deq_stage_link[3]] : 1'b1;
     empty_time_4 <= empty_time_3;
     link_cost_4 <= link_cost_3;
@@ -317,32 +324,31 @@ module htb_shaper #(
   // dequeue cycle 4: base time and products
   logic [20:0] time_4;
   logic [23:0] now_fixed;
-  logic [23:0] start_time;
   logic [23:0] ahead;
-  logic [30:0] link_product;
-  logic [30:0] port_product;
-  logic [15:0] cost_of_port;
+  logic [28:0] link_product;
+  logic [28:0] port_product;
 
   assign time_4 = now[20:0];
   assign now_fixed = {time_4, 3'd0};
-  assign start_time = old_4 ? now_fixed : empty_time_4;
-  assign ahead = start_time - now_fixed;
-  assign cost_of_port = port_cost[16*deq_stage_port[4] +: 16];
-  assign link_product = 31'(wire_size) * 31'(link_cost_4);
-  assign port_product = 31'(wire_size) * 31'(cost_of_port);
+  assign ahead = empty_time_4 - now_fixed;
+  assign link_product = 29'(wire_size) * 29'(link_cost_4);
+  assign port_product = 29'(port_wire_size) * 29'(port_cost_4);
 
   logic [23:0] base_5;
   logic [23:0] link_debit;
   logic [23:0] port_debit;
-  logic        unshaped_5;
   logic [7:0]  link_burst_5;
 
-  // an empty time in the past restarts the bucket at the current time
+  // An old link, an unshaped one and one whose empty time has passed all
+  // start from the current time. The age is left out of the difference, so
+  // it only joins the final select.
   always_ff @(posedge clk) begin
-    base_5 <= (!ahead[23] && ahead != 24'd0) ? start_time : now_fixed;
+    if (!old_4 && !ahead[23] && ahead != 24'd0 && link_cost_4 != 16'd0)
+      base_5 <= empty_time_4;
+    else
+      base_5 <= now_fixed;
     link_debit <= link_product[28:5];
     port_debit <= port_product[28:5];
-    unshaped_5 <= link_cost_4 == 16'd0;
     time_5 <= time_4;
     link_burst_5 <= link_burst_4;
   end
@@ -351,7 +357,7 @@ module htb_shaper #(
   logic [7:0] link_burst_6;
 
   always_ff @(posedge clk) begin
-    empty_time_6 <= unshaped_5 ? {time_5, 3'd0} : base_5 + link_debit;
+    empty_time_6 <= base_5 + link_debit;
     link_burst_6 <= link_burst_5;
   end
 
