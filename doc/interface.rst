@@ -340,7 +340,8 @@ cycles.
 * a read of ``LINK_DEPTH`` needs the queue table's read port, once for each
   read;
 * a write of ``FLOW_PROFILE`` meets the meter read of a descriptor of the same
-  flow, once for each such write.
+  flow, or a write of ``LINK_SHAPE`` or ``LINK_DEPTH`` meets the enqueue read of
+  a descriptor of the same link, once for each such write.
 
 It is low from the assertion of ``rst_n`` until the initialization sweep has
 ended.

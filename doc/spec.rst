@@ -133,9 +133,9 @@ Cycle 0 is a won search, always in phase A.
    * - 4
      - ``deq_valid``, time ``t``, debit product (wire size times cost)
    * - 5
-     - empty time written back, port bucket debited
+     - port bucket debited, link age tag written
    * - 6
-     - next eligible time
+     - next eligible time, empty time written back
    * - 7
      - timer written, link out of flight
    * - 8
@@ -175,8 +175,8 @@ schedule below holds in every slot.
    * - ``lb``
      - dequeue read, cycle 0
      - enqueue read, cycle 1
+     - empty time write-back, dequeue cycle 6, bytes 0 to 2
      - configuration access
-     - empty time write-back, dequeue cycle 5, bytes 0 to 2
    * - ``lq``
      - dequeue read, cycle 0
      - enqueue read, cycle 1, or a ``LINK_DEPTH`` read
@@ -204,12 +204,11 @@ the same cycle:
 * ``fm``: a profile write that would meet the enqueue read of its flow waits
   for the next slot, and ``enq_ready`` is held low for that slot so that the
   write finds port 1 idle.
-* ``lb``: a configuration write that would meet the dequeue read of its link
-  waits one slot. The link is then in flight and cannot win again before the
-  write. An enqueue read that meets the empty-time write-back of its link
-  takes the depth limit from the dequeue that read the same row, updated by
-  the configuration writes made since (in dequeue cycles 2 and 4). The
-  overhead lies in the other macro of the word, which is not written.
+* ``lb``: a configuration write that would meet the enqueue read of its
+  link waits for the next slot, with ``enq_ready`` held low for that slot, as
+  for ``fm``. The empty-time write-back in dequeue cycle 6 can meet only the
+  dequeue read of another link, because its own link stays in flight until
+  cycle 7.
 * ``lq``: every queue word write is offered to each request of the same link
   in flight, enqueues in cycles 1 to 7 and dequeues in cycles 0 and 2. The
   request then builds on the written word, whatever its read returned.
@@ -278,7 +277,7 @@ Shaper, timers and search
 The shaper keeps each link's bucket as the time at which it would be empty,
 so a debit is an addition of wire size times cost and the next eligible time
 is read from the bucket with no division. The arithmetic is in the interface
-specification. The empty time is written back in dequeue cycle 5 and the
+specification. The empty time is written back in dequeue cycle 6 and the
 timer in cycle 7. The port buckets are registers, debited in cycle 5 and held
 at the time base when idle.
 
