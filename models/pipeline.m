@@ -13,7 +13,8 @@ const
   BYTE_LANES: true;
   PROFILE_WAIT: true;
   BUCKET_WAIT: true;
-  LIMIT_COPY: true;
+  WRITEBACK_LATE: true;
+  IN_FLIGHT: true;
   QUEUE_SNOOP: true;
   AHEAD_COUNT: true;
   NEXT_FORWARD: true;
@@ -267,6 +268,7 @@ var fm_config: boolean;
 var lb_write: boolean;
 var lb_write_link: link_t;
 var lb_config: boolean;
+var writeback: 5..6;
 var lq_write: boolean;
 var lq_write_link: link_t;
 var lq_write_word: word_t;
@@ -309,17 +311,29 @@ begin
     fm_write_flow := enq[6].flow;
   endif;
 
-  -- a depth limit write goes out in phase a unless its link wins
-  if part = BUCKET & phase_a & lb_request.valid then
-    if !(BUCKET_WAIT & win = lb_request.index) then
+  -- a link write goes out in phase b unless it meets the enqueue read of its link
+  if part = BUCKET & !phase_a & lb_request.valid then
+    if BUCKET_WAIT & enq[1].valid & enq[1].link = lb_request.index then
+      next_hold := true;
+    else
       lb_write := true;
       lb_config := true;
       lb_write_link := lb_request.index;
     endif;
   endif;
-  if part = BUCKET & !phase_a & deq[5].valid then
+
+  -- empty time written back in cycle 6, phase a, or in cycle 5 without the rule
+  if WRITEBACK_LATE then
+    writeback := 6;
+  else
+    writeback := 5;
+  endif;
+  if part = BUCKET & deq[writeback].valid then
+    if lb_write then
+      error "two writes on the bucket table's write port in one cycle";
+    endif;
     lb_write := true;
-    lb_write_link := deq[5].link;
+    lb_write_link := deq[writeback].link;
   endif;
 
   -- queue word writes: enqueue in cycle 8, dequeue in cycle 3
@@ -391,9 +405,6 @@ begin
       e.limit_bad := lb_write & lb_write_link = e.link;
       if !e.limit_bad then
         e.limit := lb_limit[e.link];
-      elsif LIMIT_COPY & !lb_config then
-        e.limit_bad := false;
-        e.limit := deq[5].limit;
       endif;
       e.expected_limit := ref_limit[e.link];
     else
@@ -506,9 +517,6 @@ begin
 
   -- dequeue cycle 0: reads of the won link
   if phase_a & win < LINKS then
-    if in_flight[win] then
-      error "a link wins while in flight";
-    endif;
     new_deq.valid := true;
     new_deq.link := win;
     if part = BUCKET then
@@ -533,7 +541,7 @@ begin
       error "dequeue reads a bucket word before the last write-back landed";
     endif;
     if deq[1].limit != ref_limit[deq[1].link] then
-      error "dequeue reads a depth limit other than the last one written";
+      error "dequeue reads a link setting other than the last one written";
     endif;
     undefine deq[1].bucket_bad;
   endif;
@@ -576,15 +584,6 @@ begin
     deq[2] := d;
   endif;
 
-  -- bucket limit copy follows the configuration writes
-  if part = BUCKET then
-    for i: 2..4 do
-      if deq[i].valid & lb_config & lb_write_link = deq[i].link then
-        deq[i].limit := 1 - lb_limit[lb_write_link];
-      endif;
-    endfor;
-  endif;
-
   -- dequeue cycle 3: queue word written, slot freed
   if part = QUEUE & deq[3].valid then
     ref_sent[deq[3].link] := next_sequence(ref_sent[deq[3].link]);
@@ -592,9 +591,9 @@ begin
     undefine ref_next[deq[3].head];
   endif;
 
-  -- dequeue cycle 5: bucket write-back of the state bytes
-  if part = BUCKET & deq[5].valid then
-    ref_bucket[deq[5].link] := next_bucket_version(ref_bucket[deq[5].link]);
+  -- bucket write-back of the state bytes
+  if part = BUCKET & deq[writeback].valid then
+    ref_bucket[deq[writeback].link] := next_bucket_version(ref_bucket[deq[writeback].link]);
   endif;
 
   -- writes land at the end of the cycle
@@ -618,9 +617,9 @@ begin
       undefine lb_request;
       lb_request.valid := false;
     else
-      lb_version[lb_write_link] := next_bucket_version(deq[5].bucket_version);
+      lb_version[lb_write_link] := next_bucket_version(deq[writeback].bucket_version);
       if !BYTE_LANES then
-        lb_limit[lb_write_link] := deq[5].limit;
+        lb_limit[lb_write_link] := deq[writeback].limit;
       endif;
     endif;
   endif;
@@ -675,7 +674,7 @@ begin
     if deq[8].valid & deq[8].link = l then
       in_flight[l] := false;
     endif;
-    candidate[l] := (nonempty[l] | part = BUCKET) & !in_flight[l];
+    candidate[l] := (nonempty[l] | part = BUCKET) & (!in_flight[l] | !IN_FLIGHT);
   endfor;
 
   -- configuration requests from the bus
@@ -752,8 +751,11 @@ cover "meter levels from a red descriptor"
 cover "profile write held back by a read of its flow"
   part = METER & hold;
 
-cover "depth limit taken from the dequeue's copy"
-  part = BUCKET & enq[2].valid & deq[6].valid & deq[6].link = enq[2].link;
+cover "link write held back by a read of its link"
+  part = BUCKET & hold;
+
+cover "empty time written back beside the win of another link"
+  part = BUCKET & deq[7].valid & deq[1].valid;
 
 cover "enqueue and dequeue write one link in consecutive cycles"
   part = QUEUE & enq[8].valid & enq[8].admitted & deq[4].valid & deq[4].link = enq[8].link;
