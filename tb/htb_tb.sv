@@ -175,6 +175,7 @@ module htb_tb;
   // reset state seen by the monitor
   longint core_release_cycle = -1000000;
   longint release_offset = 0;
+  int     release_delay = 2;
   longint last_deq_show[8];
 
   function automatic logic [63:0] pack(htb_descriptor d);
@@ -497,7 +498,7 @@ module htb_tb;
       fail("enq_ready still low 270 cycles after the core reset was released");
     if (enq_ready === 1'b1)
       enq_seen_since_release = 1;
-    if (!rst_n || cycle < core_release_cycle + 2 + SWEEP_CYCLES) begin
+    if (!rst_n || cycle < core_release_cycle + release_delay + SWEEP_CYCLES) begin
       if (enq_ready !== 1'b0 || deq_valid !== 1'b0 || rel_valid !== 1'b0)
         if (core_release_cycle > -1000000 || rst_n === 1'b0)
           fail($sformatf("output active in core reset or previous the sweep ends (enq_ready %b deq_valid %b rel_valid %b)",
@@ -832,16 +833,18 @@ module htb_tb;
     flush_core();
   endtask
 
-  task automatic release_core_reset();
+  // the synchronizer adds two cycles, and test mode none
+  task automatic release_core_reset(int delay = 2);
     htb_meter_model base;
     longint nominal;
     @(negedge clk);
     rst_n = 1;
     core_release_cycle = cycle;
+    release_delay = delay;
     enq_seen_since_release = 0;
     slot_parity = -1;
     hold_check_from = cycle + 2;
-    nominal = -(cycle + 2);
+    nominal = -(cycle + delay);
     release_offset = nominal;
     base = new(settings);
     base.clear(nominal);
@@ -1192,6 +1195,26 @@ module htb_tb;
     drain();
     check_full_counts(4 + 3, 0);
     reg_write(addr_link_depth(link), 0);
+
+    // depth reads while the link drains
+    pause_drive = 8'h10;
+    wait_cycles(4);
+    link = 4 * links_per_port + 17;
+    repeat (60)
+      send(make($urandom_range(511, 200), link, 64));
+    wait_sent();
+    wait_cycles(20);
+    pause_drive = 8'h00;
+    while (link_order[link].size() > 0) begin
+      bit [31:0] value;
+      int queued;
+      queued = link_order[link].size();
+      reg_read(addr_link_depth(link), value);
+      if (value[25:16] > queued || int'(value[25:16]) + 1 < link_order[link].size())
+        fail($sformatf("LINK_DEPTH[%0d] reads %0d while %0d to %0d descriptors were queued", link, value[25:16],
+                       link_order[link].size(), queued));
+    end
+    drain();
 
     // pool full, with a limited link and red descriptors that also meet the full pool
     set_profile(2, 0, 0, 0, 0);
@@ -1619,6 +1642,8 @@ module htb_tb;
 
     every_flow_epoch(link);
     every_link_epoch();
+    for (int group = 0; group < 3; group++)
+      link_debt_epoch(group);
     check_counters();
   endtask
 
@@ -1654,7 +1679,7 @@ module htb_tb;
     keeper[0] = 5;
     keeper[1] = 5 * links_per_port + 20;
     for (int l = 0; l < num_links; l++)
-      set_link(l, 16'd256, 0, 0);
+      set_link(l, 16'd2048, 1, 0);
     jump_to((((now_estimate() + 32'h0000_1000) >> 19) + 1) << 19);
     for (int l = 0; l < num_links; l++)
       send(make($urandom_range(511, 300), l, 64));
@@ -1670,6 +1695,28 @@ module htb_tb;
         repeat (2)
           send(make($urandom_range(511, 300), l, 64));
     drain(6000);
+  endtask
+
+  // A third of the links send three descriptors each. The second leaves in debt, and a link epoch boundary
+  // falls between the first and the second, so the debt must carry into the new epoch and hold back the
+  // third. The boundary is one where TIME[20:19] goes from 0 to 1 or from 1 to 2.
+  task automatic link_debt_epoch(int group);
+    bit [31:0] boundary;
+    longint    start;
+    boundary = (((now_estimate() + 32'h0010_0000) >> 19) + 1) << 19;
+    if (boundary[20:19] == 2'd3 || boundary[20:19] == 2'd0)
+      boundary = ((boundary >> 21) << 21) + 32'h0008_0000 + ((boundary[20:19] == 2'd3) ? 32'h0020_0000 : 32'h0);
+    jump_to(boundary - 1300);
+    pause_drive = 8'hFF;
+    for (int l = group; l < num_links; l += 3)
+      repeat (3)
+        send(make($urandom_range(511, 300), l, 64));
+    wait_sent();
+    wait_cycles(int'(boundary - 290 - now_estimate()));
+    shaping_check = 1;
+    pause_drive = 8'h00;
+    drain(8000);
+    shaping_check = 0;
   endtask
 
   // resets
@@ -1736,6 +1783,17 @@ module htb_tb;
       check_counters();
       set_profile(5, 20'h12345, 20'h23456, 16'd777, 16'd888);
     end
+
+    // test mode takes the core reset straight from its pin
+    assert_core_reset();
+    #(MIN_RESET_NS * 1ns);
+    test_mode = 1;
+    release_core_reset(0);
+    wait_cycles(8);
+    test_mode = 0;
+    first_access_after_core_reset();
+    probe_time_zero(60, 9);
+    check_counters();
   endtask
 
   task automatic test_reset_fabric();
