@@ -130,9 +130,10 @@ numbered as in the run table.
      - A configuration write and a traffic read of one row in the same cycle
        read undefined data, which a behavioural memory hides.
      - serious
-     - No read of a row written in the same cycle is used. Profile and link
-       writes wait one slot, the queue word is snooped, and the depth limit is
-       taken from the dequeue's copy.
+     - No read of a row written in the same cycle is used. A profile or link
+       write that meets the enqueue read of its row waits one slot, the link
+       bucket write-back is in dequeue cycle 6, and the queue word is
+       snooped.
      - ``test=config``, ``test=admission``, pipeline model
    * - S2
      - A two-bit age tag wraps, so a flow idle for four epochs looked fresh.
@@ -159,7 +160,10 @@ Model counterexamples
 ---------------------
 
 Each rule below was taken out of a protocol model in turn, and the checker
-found the case given. Every rule is in the design.
+found the case given. Every rule is in the design. The models were written
+after the queue manager's RTL, not before it as the requirements ask, so
+these cases confirm rules that the RTL already had. ``E0`` is the enqueue
+handshake and ``D0`` the win.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +202,16 @@ found the case given. Every rule is in the design.
      - the write waits one slot
      - ``test=config``
    * - M7
-     - A link write meets the dequeue read of its link.
-     - the write waits one slot
+     - A link write meets the enqueue read of its link, so the depth limit
+       is read undefined.
+     - the write waits one slot, and one acceptance is held back
      - ``test=config``
    * - M8
-     - An enqueue read of the depth limit meets the empty-time write-back.
-     - the limit from the dequeue's copy
-     - ``test=admission``
+     - The empty-time write-back in dequeue cycle 5 needs port 0 in the
+       cycle of a link write. Where the link write gives way, the write-back
+       meets the enqueue read of its own link (``E0 = D0 + 4``).
+     - the write-back in dequeue cycle 6
+     - ``test=config``
    * - M9
      - Descriptors to one link every slot: the fifth is admitted against a
        stale depth.
@@ -219,3 +226,8 @@ found the case given. Every rule is in the design.
        after the dequeue read it.
      - the pointer written in cycle 2 is forwarded
      - ``test=queue_race``
+   * - M12
+     - A link that may win while in flight wins in every slot, and a win in
+       dequeue cycle 6 of its previous win reads the row being written back.
+     - a link in flight is not a candidate
+     - ``test=admission``, ``test=workload``

@@ -749,10 +749,9 @@ the order is free, either result is correct.
        read at its win.
    * - A read and a write of one table row in the same cycle
      - The read data of that macro is not used, so nothing is visible at the
-       ports. A profile write that would meet a read waits one slot (see
-       Handshakes), a link write that would meet the win of its link waits
-       one slot, and the other cases take the word from the request in
-       flight.
+       ports. A profile or link write that would meet the enqueue read of its
+       flow or link waits one slot (see Handshakes). A request that reads a
+       queue word being written takes the written word instead.
    * - A write of ``TIME`` while traffic runs
      - A descriptor whose time is taken before the load uses the old time
        base, one after it the new. A load that moves the time base forward

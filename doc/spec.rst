@@ -588,9 +588,15 @@ Verification
 ------------
 
 Two Murphi models check the slot protocol and the table pipelines at the
-smallest size at which requests collide. ``make model`` runs both. Each
-has a switch for every rule that the design depends on, and taking any one out
-gives the counterexample listed in the design review. With every rule in:
+smallest size at which requests collide. The requirements ask for such
+models before the RTL, but these were written and first run after the queue
+manager's RTL existed, so they check the design as built rather than having
+shaped it. Each model was compared with the RTL by reading, and the pipeline
+model was brought up to date when the link bucket write-back moved to dequeue
+cycle 6. ``make model`` runs both. Each
+has a switch for every rule that the design depends on, and taking any one
+out gives the counterexample listed in the design review. With every rule in,
+on 4 threads:
 
 .. list-table::
    :header-rows: 1
@@ -605,13 +611,13 @@ gives the counterexample listed in the design review. With every rule in:
        message level, 3 slots, 2 links, 4 handles, release queue of 2, output
        queue of 2
      - 1,815,444
-     - 45 s
+     - 42 s
    * - pipeline
      - ``fm``, ``lb``, ``lq`` and ``ds`` cycle by cycle with the port
-       schedule, forwarding, snooping and waits above, 2 flows, 2 links,
-       2 slots
-     - 756,283
-     - 28 s
+       schedule, forwarding, snooping, waits and the in-flight rule above,
+       2 flows, 2 links, 2 slots
+     - 865,083
+     - 25 s
 
 Both check ownership (a slot is free or on exactly one list, no write to a
 free slot, the free bitmap matches the depths), data (every table read, once
@@ -620,16 +626,18 @@ written in the same cycle is used), order (each link sends its descriptors in
 acceptance order, exactly once) and deadlock (from every state all traffic
 and configuration requests can drain). In the slot model an unexpected
 message, such as a write to a slot that is not taken or a release of a handle
-that was not dropped, is an error.
+that was not dropped, is an error. A read of a row written in the same cycle
+is unknown in the pipeline model and is an error once used.
 
 The slot model leaves out timing, colors, shaping and configuration. Its wins
 wait for the head descriptor's write, which the pipeline model shows the
 schedule guarantees. The pipeline model leaves out the arithmetic (a version
-number stands for each word), age tags and wraps, ``TIME`` loads, the
-``LINK_DEPTH`` read and its hold, the release and output queues, ports and
-the port hold-out, the sweep and resets. It checks the meter, link bucket and
-queue tables from separate start states, so that their state counts add, and
-no state has traffic on all three at once.
+number stands for each word), age tags and wraps, ``TIME`` loads,
+configuration reads, the ``LINK_DEPTH`` read and its hold, the release and
+output queues, ports and the port hold-out, the sweep and resets. It checks the meter, link bucket and queue tables from separate
+start states, so that their state counts add, and no state has traffic on all
+three at once. Neither model is tied to the RTL by a tool, so a change of the
+schedule must be carried into the pipeline model by hand.
 
 The self-checking testbench is written from the interface specification by
 another author than the RTL's. Its sustained workload prints the figures
