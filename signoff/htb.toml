@@ -74,3 +74,9 @@ reason = "four-phase request and acknowledge of a configuration access, and the 
 scheme = "qualified"
 from = ["u_ahb.access_write", "u_ahb.access_address", "u_ahb.access_write_data", "u_config.access_error", "u_config.access_read_data"]
 reason = "held address, data and read data of a configuration access, taken only after the synchronized request or acknowledge"
+
+# coverage
+[[coverage.exclude]]
+module = "htb_shaper"
+text = ["deq_stage_link[3] < 9'(NUM_LINKS)"]
+reason = "the search names only links below NUM_LINKS, so the guard's other arm is reached only by the dequeue pipeline registers, which have no reset, before their first clock after power-on"
