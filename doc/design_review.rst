@@ -163,7 +163,9 @@ Each rule below was taken out of a protocol model in turn, and the checker
 found the case given. Every rule is in the design. The models were written
 after the queue manager's RTL, not before it as the requirements ask, so
 these cases confirm rules that the RTL already had. ``E0`` is the enqueue
-handshake and ``D0`` the win.
+handshake and ``D0`` the win. A run marked by chance only meets the case in
+its random traffic (a few times in each run at the default seed) and has no
+directed test for it.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +184,8 @@ handshake and ``D0`` the win.
      - A dequeue frees the old tail before the enqueue's pointer write
        lands, which then hits a free slot.
      - the enqueue builds its pointer from the newest queue word
-     - ``test=queue_race``
+     - ``test=config``, ``test=workload``, ``test=admission``, by chance
+       only
    * - M3
      - A link set backlogged at admission wins before its descriptor is
        written.
@@ -225,7 +228,8 @@ handshake and ``D0`` the win.
      - The enqueue writes the head's next pointer in the dequeue's cycle 2,
        after the dequeue read it.
      - the pointer written in cycle 2 is forwarded
-     - ``test=queue_race``
+     - ``test=config``, ``test=workload``, ``test=admission``, by chance
+       only
    * - M12
      - A link that may win while in flight wins in every slot, and a win in
        dequeue cycle 6 of its previous win reads the row being written back.
