@@ -52,7 +52,19 @@ macros' clock pins lay from 94 ps early to 118 ps late of the registers on their
 data pins. The flow's extraction after the ECO read +0.118 ns of setup and +0.132 ns of hold,
 so it is 0.18 ns pessimistic on setup against sign-off.
 
+Sign-off's layout checks were then run on the same DEF:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   figures: die_area_um2=6.6434e+06 core_area_um2=6.5317e+06 cell_area_um2=1.0187e+06 wire_length_um=5.77e+06
+            placed_cells=91302 utilisation_pct=57.4 vias=852484 router_violations=0
+
 Paths through the macros rest on their typical view with a 10% derate, so those slacks are
 estimates. The netlist is the one synthesized before run 2, and the flow was run on it from the
-floorplan on. Only the slack, electrical and clocks checks were run
-here. DRC, LVS, IR drop, power, antennas and the other checks of sign-off were not.
+floorplan on. DRC, LVS, IR drop, power and the checks of function, logic and constraints were
+not run on this layout.
