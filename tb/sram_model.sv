@@ -72,16 +72,14 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     end
   end
 
-  // a read of the row that port 0 writes in the same cycle is undefined in the bytes being written,
-  // while the other cells of the row hold still under their own read port
+  // a read of the row that port 0 writes in the same cycle is taken as undefined in every bit,
+  // since the macro's own model and datasheet promise nothing for it
   always @(negedge clk1) begin
     if (enable1) begin
       logic [31:0] word;
       word = memory[address1];
       if (enable0 && write0 && address0 == address1)
-        for (int lane = 0; lane < 4; lane++)
-          if (mask0[lane])
-            word[8*lane +: 8] = 8'(poison());
+        word = poison();
       dout1 <= word;
       held1 <= 1'b1;
     end else if (held1) begin
