@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the layout flow on the full design. Timing is at the slow corner for
 setup and at the fast corner for hold, taken where the column says. Overflow is the global
-route's, in tracks over the adjusted capacity after repair. Cells leave out taps, fill and the
+route's, in tracks over the adjusted capacity after repair. DRC counts the router's violations.
+The kit's deck found none on run 8. Cells leave out taps, fill and the
 macros. Utilization counts cells, taps and macros over the core.
 
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
