@@ -813,6 +813,8 @@ module htb_tb;
     end
     pool_sure = 0;
     pool_maybe = 0;
+    for (int q = 0; q < 8; q++)
+      port_last_link[q] = -1;
     count_accepted = 0;
     count_sent = 0;
     count_released = 0;
@@ -1325,8 +1327,11 @@ module htb_tb;
     set_link(rate_link, 0, 0, 0);
     set_link(burst_link, 0, 0, 0);
     for (int round = 0; round < 2; round++) begin
-      for (int l = 0; l < num_links; l++)
+      for (int i = 0; i < num_links; i++) begin
+        int l;
+        l = (round == 0) ? i : num_links - 1 - i;
         reg_write(addr_priority(l), priority_pattern(l, round));
+      end
       for (int l = 0; l < num_links; l++)
         reg_check(addr_priority(l), priority_pattern(l, round), 32'h7);
       pause_drive = 8'hFF;
@@ -1340,17 +1345,49 @@ module htb_tb;
       drain();
       strict_ports = 0;
     end
+
+    // round robin within each level, three descriptors on each of sixteen links of every port
+    pause_drive = 8'hFF;
+    wait_cycles(4);
+    for (int q = 0; q < 8; q++)
+      for (int k = 0; k < 16; k++)
+        repeat (3)
+          send(make($urandom_range(511), q * links_per_port + 3 * k + q % 3, 64));
+    wait_sent();
+    wait_cycles(30);
+    strict_ports = 8'hFF;
+    pause_drive = 8'h00;
+    drain();
+
+    // one port at a time, so that only its own hold-off spaces its wins
+    for (int q = 0; q < 8; q++) begin
+      pause_drive[q] = 1'b1;
+      wait_cycles(4);
+      for (int k = 0; k < 6; k++)
+        repeat (2)
+          send(make($urandom_range(511), q * links_per_port + 7 * k + 2, 64));
+      wait_sent();
+      wait_cycles(30);
+      pause_drive[q] = 1'b0;
+      drain();
+    end
+    strict_ports = 0;
     check_counters();
   endtask
 
-  // Within each group of eight the last member has a level of its own, so a write that lands on the wrong
-  // member shows. The second round takes the complement, so every level bit is read as 1 on every link.
+  // Within each group of eight the last member has a level of its own, and the others change from group to
+  // group, so a write that lands on the wrong member or group shows. The second round writes in the other
+  // order and takes the complement, so every level bit is read as 1 on every link.
   function automatic bit [2:0] priority_pattern(int link, int round);
-    bit [2:0] level[8] = '{3'd2, 3'd3, 3'd6, 3'd2, 3'd3, 3'd6, 3'd3, 3'd7};
-    return (round == 0) ? level[link % 8] : ~level[link % 8];
+    bit [2:0] choice[3] = '{3'd2, 3'd3, 3'd6};
+    bit [2:0] level;
+    level = (link % 8 == 7) ? 3'd7 : choice[(link % 8 + link / 8) % 3];
+    return (round == 0) ? level : ~level;
   endfunction
 
   bit [7:0] strict_ports = 0;
+  longint   port_last_show[8] = '{default: -1};
+  int       port_last_link[8] = '{default: -1};
 
   function automatic void watch(htb_descriptor d, int port, longint show_cycle);
     if (port == watch_port) begin
@@ -1371,6 +1408,27 @@ module htb_tb;
         if (settings.link_priority[l] < settings.link_priority[d.link] && link_order[l].size() > 0)
           fail($sformatf("link %0d of priority %0d sent while link %0d of priority %0d holds %04h", d.link,
                          settings.link_priority[d.link], l, settings.link_priority[l], link_order[l][0].handle));
+
+    // within the level, the first link after the last winner, and no two wins of the port within 10 cycles
+    if (strict_ports[port] && port_last_link[port] >= 0) begin
+      int first, last;
+      first = port * links_per_port;
+      last = port_last_link[port] - first;
+      for (int k = 1; k < links_per_port; k++) begin
+        int x;
+        x = first + (last + k) % links_per_port;
+        if (x == d.link)
+          break;
+        if (settings.link_priority[x] == settings.link_priority[d.link] && link_order[x].size() > 0)
+          fail($sformatf("link %0d sent after link %0d, passing link %0d of the same priority", d.link,
+                         port_last_link[port], x));
+      end
+      if (show_cycle - port_last_show[port] < 10)
+        fail($sformatf("port %0d sent at %0d and %0d, less than 10 cycles apart", port, port_last_show[port],
+                       show_cycle));
+    end
+    port_last_show[port] = show_cycle;
+    port_last_link[port] = d.link;
   endfunction
 
   // back-pressure on both output links
