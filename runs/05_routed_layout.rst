@@ -73,7 +73,14 @@ boxes and density not checked:
          note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8 (the kit's)
          note: density was not checked
 
+LVS passed too, in 18 minutes, again with the macros as black boxes:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1066 s
+         note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8 (the kit's)
+
 Paths through the macros rest on their typical view with a 10% derate, so those slacks are
 estimates. The netlist is the one synthesized before run 2, and the flow was run on it from the
 floorplan on. IR drop, power and the checks of function, logic and constraints were not run on
-this layout.
+this layout, nor was density.
