@@ -36,13 +36,14 @@ proc report_scenes {} {
 }
 
 # Repair leaves nets under case analysis alone, and scan_en is held in both modes, so its buffer
-# tree is repaired with the case analysis lifted. Sign-off holds the slew of those nets too.
+# tree is repaired with the case analysis lifted. Sign-off holds the slew of those nets too. No
+# report of the flow sees them, so they keep a margin of 10%.
 proc repair_scan_enable {} {
     foreach mode {func shift} {
         set_mode $mode
         unset_case_analysis [get_ports scan_en]
     }
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     set_mode shift
     set_case_analysis 1 [get_ports scan_en]
     set_mode func
