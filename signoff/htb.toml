@@ -1,10 +1,14 @@
 include = "signoff/htb.limits.toml"
 design = "design.json"
 
+# a finished layout can be judged from a copy, with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/htb.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/htb.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
