@@ -45,7 +45,8 @@ Run 10 passes sign-off's slack, electrical and clocks checks:
    figures: period_ns=9.615 setup_slack_ns=0.3554 hold_slack_ns=0.11699
             clock_latency_ns=3.608 clock_skew_ns=0.233 port_skew_ns=0.086 clock_slew_ps=132.4
 
-Sign-off's layout checks and LVS also pass on run 10:
+Sign-off's layout checks, DRC and LVS also pass on run 10, with the macros as black boxes
+and density not checked:
 
 .. code-block:: text
 
@@ -55,9 +56,11 @@ Sign-off's layout checks and LVS also pass on run 10:
    PASS  antenna      1 of 1 items passed
    PASS  routing      6 of 6 items passed
    PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
    figures: die_area_um2=6.6434e+06 core_area_um2=6.5317e+06 cell_area_um2=1.0047e+06 wire_length_um=5.4586e+06
 
 The whole flow from synthesis took 2 minutes 53 s on eight cores. The core tree has 3.39 to
 3.55 ns of latency and 156 ps of skew by the tree builder's own count, and the fabric tree
 1.13 ns and 4 ps. Paths through the macros rest on their typical view, so their slacks are
-estimates.
+estimates. IR drop, power and the checks of function, logic and constraints were not run on
+this layout.
