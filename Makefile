@@ -21,7 +21,8 @@ LOAD = flow/load.tcl
 
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
-.PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE
+.PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE \
+	handoff check-withdrawn signoff
 all: timing gds picture
 
 # A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
@@ -118,6 +119,29 @@ check-floorplan: $(FLOW_DIR)/5_detail_place.odb
 
 early: $(FLOW_DIR)/5_detail_place.odb
 	signoff run signoff/htb.toml --early $(FLOW_DIR)/5_detail_place.def
+
+# hand-off views: GDS, abstract, timing views per corner, netlist, parasitics and constraints
+HANDOFF_DIR = $(BUILD)/handoff
+handoff: $(HANDOFF_DIR)/done
+$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1; \
+	  cp $(FLOW_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/htb_$$corner.spef; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/htb.gds
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/htb_shift_source.sdc
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/htb_func_source.sdc
+	ls $(HANDOFF_DIR)/htb* > $@
+
+# the withdrawn macro must appear in no view that the flow reads or writes
+check-withdrawn: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(SYNTH_DIR)/htb.v $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def \
+	  $(FLOW_DIR)/final.gds $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*.lib $(KIT_DIR)/verilog/*.v)
+
+# everything from a clean checkout, then the sign-off command and the project's own checks
+signoff: gds picture handoff own-checks check-withdrawn
+	signoff run signoff/htb.toml
 
 versions:
 	$(TOOL_VERSIONS)
