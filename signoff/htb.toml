@@ -64,12 +64,6 @@ modes = ["func"]
 reason = "the core reset is asserted without a clock and released through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer, and the tester holds the reset inactive while chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.access_request", "u_config.access_acknowledge", "u_config.core_ready"]
 reason = "four-phase request and acknowledge of a configuration access, and the core-ready flag"
@@ -84,3 +78,14 @@ reason = "held address, data and read data of a configuration access, taken only
 module = "htb_shaper"
 text = ["deq_stage_link[3] < 9'(NUM_LINKS)"]
 reason = "the search names only links below NUM_LINKS, so the guard's other arm is reached only by the dequeue pipeline registers, which have no reset, before their first clock after power-on"
+
+# inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["enq_data[54]", "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]", "enq_data[60]", "enq_data[61]", "enq_data[62]", "enq_data[63]"]
+reason = "bits 63 to 54 of the input descriptor are reserved and ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave has no burst state, so SEQ is served as NONSEQ and BUSY as IDLE, and only htrans[1] tells a transfer"
