@@ -18,13 +18,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the kit's macro, from the run-time copy of its views
+# the kit's macro, from the run-time copy of its views, simulated by the project's model, which
+# reads back unknown data where port 1 reads the row that port 0 writes in the same cycle
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "build/kit/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib = { typical = "build/kit/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
-model = ["build/kit/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+model = ["tb/sram_model.sv"]
 
 # port budgets that the specification leaves to the implementation
 [[timing.port]]
