@@ -493,6 +493,19 @@ Scan is full. Chains 0 to 7 hold the core flops, balanced and stitched by
 placement, and chain 8 the fabric flops. No chain crosses a domain or ends on
 a synchronizer's first stage.
 
+Size
+----
+
+``NUM_LINKS`` sets the size. The first synthesis at 384 links gave 75,827
+cells and its first placement 81,070 (run 1 of the run table). One step of
+8 links moves about 750 cells, mostly link timers and their comparators
+(about 60 cells a link) and the search (about 23). The placed count moves by
+more than that from one flow setting to the next (81,070 to 85,265 cells in
+runs 1 and 2 on one netlist), so 384 links, the nearest to 82,000 placed
+cells at the first placement, were kept. The current RTL gives 73,996 cells
+at synthesis, 83,028 after detailed placement and 87,088 in the final layout
+(run 10).
+
 Floorplan
 ---------
 
