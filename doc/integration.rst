@@ -155,31 +155,37 @@ pins is within the tree's own skew. The drive assumed at every input is a
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff``. The timing views
+are written one corner to a session, so that the fast view keeps its own
+clock-to-output delays, and without the driving cell of the ports, which the
+level above supplies.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 20
+   :widths: 18 40 24
 
    * - View
      - Contents
-     - Built by
+     - File
    * - GDS
      - merged layout with the macros' own layouts
-     - ``make gds``
-   * - netlist
-     - routed netlist after the ECO, with scan chains
-     - ``make final``
-   * - SPEF
-     - extracted parasitics at the slow and fast corners
-     - ``make final``
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - in the repository
+     - ``htb.gds``
    * - LEF
      - abstract with pins, obstructions and supply straps
-     - not yet built by the flow
+     - ``htb.lef``
    * - Liberty
      - timing model at the slow and fast corners
-     - not yet built by the flow
+     - ``htb_ss_100C_1v60.lib``, ``htb_ff_n40C_1v95.lib``
+   * - netlist
+     - routed netlist after the ECO, with scan chains
+     - ``htb.v``
+   * - SPEF
+     - extracted parasitics at the slow and fast corners
+     - ``htb_slow.spef``, ``htb_fast.spef``
+   * - SDC
+     - the functional constraints as the layout tool resolves them, and the
+       source constraints of both modes
+     - ``htb_func.sdc``, ``htb_func_source.sdc``, ``htb_shift_source.sdc``
 
 The views are built from the block's own checkout with the installed tools,
 and the tools that run each step are listed in the document Tools, kept
