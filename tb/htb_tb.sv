@@ -132,6 +132,7 @@ module htb_tb;
   htb_descriptor accepted_order[$];
   htb_descriptor link_order[MAX_LINKS][$];
   htb_descriptor drop_log[$];
+  longint        handle_shown[int];
   bit [15:0] next_handle = 16'h0001;
   longint    serial = 0;
 
@@ -398,6 +399,7 @@ module htb_tb;
 
     d.sent = 1;
     d.color_bit = data[54];
+    handle_shown[int'(handle)] = show_cycle;
     settle(d);
     retire(d);
     if (deq_window_open) begin
@@ -1127,6 +1129,64 @@ module htb_tb;
 
   int short_lengths[] = '{0, 1, 40, 43, 44, 45, 63, 64, 68, 100, 107, 108, 147, 148, 149, 200, 16383};
 
+  // The second descriptor of a link is accepted at a sweep of cycles around the first one's win, so that
+  // its pointer write lands on either side of the dequeue that empties the link. The win is taken as 4
+  // cycles before the first one shows on deq_valid.
+  task automatic win_around();
+    htb_descriptor first, second;
+    int link, win_delay, lead;
+    longint target, win;
+    string side;
+    bit placed[int];
+
+    // acceptance to win on an idle link
+    link = random_link($urandom_range(7));
+    first = make($urandom_range(511), link, 64);
+    send(first);
+    drain(300);
+    win_delay = int'(handle_shown[int'(first.handle)] - first.accept_cycle) - 4;
+    $display("win %0d cycles after the acceptance into an idle link", win_delay);
+    wait_cycles(20);
+
+    for (int step = 10; step >= -6; step -= 2) begin
+      if (step > win_delay - 2)
+        continue;
+      link = random_link($urandom_range(7));
+      first = make($urandom_range(511), link, 64);
+      second = make($urandom_range(511), link);
+      send(first);
+      wait_sent();
+      target = first.accept_cycle + win_delay - step;
+      wait_cycles(int'(target - 1 - cycle));
+      send(second);
+      drain(300);
+
+      if (!first.sent || !second.sent)
+        fail($sformatf("link %0d: %04h and %04h accepted %0d cycles apart were not both sent", link,
+                       first.handle, second.handle, second.accept_cycle - first.accept_cycle));
+      else begin
+        win = handle_shown[int'(first.handle)] - 4;
+        lead = int'(win - second.accept_cycle);
+        if (second.accept_cycle != target || lead != step)
+          fail($sformatf("link %0d: second descriptor accepted %0d cycles before the win, meant for %0d", link,
+                         lead, step));
+        placed[lead] = 1;
+        side = "before";
+        if (lead < 0)
+          side = "after";
+        $display("link %0d: second accepted %0d cycles %s the win, shown %0d cycles after the first", link,
+                 (lead < 0) ? -lead : lead, side, handle_shown[int'(second.handle)] - handle_shown[int'(first.handle)]);
+      end
+      wait_cycles(20);
+    end
+
+    foreach (placed_needed[i])
+      if (!placed.exists(placed_needed[i]))
+        fail($sformatf("no second descriptor accepted %0d cycles before the win", placed_needed[i]));
+  endtask
+
+  int placed_needed[] = '{8, 6, 4, 2, 0, -2, -4};
+
   // admission: malformed, depth limit, pool full, idle links
   task automatic test_admission();
     int link, other;
@@ -1146,6 +1206,8 @@ module htb_tb;
       send(make($urandom_range(511), link, 64));
       drain(300);
     end
+
+    win_around();
 
     // malformed descriptors leave the meter alone
     set_profile(3, 0, 0, 200, 200);
