@@ -163,9 +163,10 @@ Each rule below was taken out of a protocol model in turn, and the checker
 found the case given. Every rule is in the design. The models were written
 after the queue manager's RTL, not before it as the requirements ask, so
 these cases confirm rules that the RTL already had. ``E0`` is the enqueue
-handshake and ``D0`` the win. A run marked by chance only meets the case in
-its random traffic (a few times in each run at the default seed) and has no
-directed test for it.
+handshake and ``D0`` the win. For M2 and M11 the admission run accepts the
+second descriptor of an idle link in every slot from ``E0 = D0 - 8`` to
+``E0 = D0 + 6``, with ``D0`` the win of the first, and so includes both
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +185,7 @@ directed test for it.
      - A dequeue frees the old tail before the enqueue's pointer write
        lands, which then hits a free slot.
      - the enqueue builds its pointer from the newest queue word
-     - ``test=config``, ``test=workload``, ``test=admission``, by chance
-       only
+     - ``test=admission``, directed
    * - M3
      - A link set backlogged at admission wins before its descriptor is
        written.
@@ -228,8 +228,7 @@ directed test for it.
      - The enqueue writes the head's next pointer in the dequeue's cycle 2,
        after the dequeue read it.
      - the pointer written in cycle 2 is forwarded
-     - ``test=config``, ``test=workload``, ``test=admission``, by chance
-       only
+     - ``test=admission``, directed
    * - M12
      - A link that may win while in flight wins in every slot, and a win in
        dequeue cycle 6 of its previous win reads the row being written back.
