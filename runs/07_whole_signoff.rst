@@ -94,3 +94,14 @@ not check density. The equivalence of the final netlist with the RTL (check
 ``rtl``) rests on 20,000 random cycles for 92 of 57,792 compare points in the
 meter's refill fractions. The project's own equivalence check proved the
 same netlist equal to the RTL with scan held off.
+
+``make signoff`` was then run in a clean clone of ``affeb8c``, whose flow had
+been built there by CI. Its own checks passed (scan shift through all nine
+chains, reset from an unknown state on the RTL and the synthesized netlist,
+equivalence in 13 s, layout targets, withdrawn macro), and the whole sign-off
+run ended with the figures of the record matched:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS htb: 30 passed; not applicable: frozen, rebuilt, levels, faults
