@@ -74,3 +74,8 @@ max = 7
 [[goal]]
 figure = "bench_output_latency_cycles"
 max = 5
+
+# outline at 55% starting utilization, set at RTL freeze: 3,260.94 x 2,037.28 um at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 6650000
