@@ -22,7 +22,7 @@ LOAD = flow/load.tcl
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
 .PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE \
-	handoff check-withdrawn signoff
+	handoff check-withdrawn signoff check-macro-slew paths
 all: timing gds picture
 
 # A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
@@ -139,9 +139,29 @@ check-withdrawn: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(SYNTH_DIR)/htb.v $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def \
 	  $(FLOW_DIR)/final.gds $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*.lib $(KIT_DIR)/verilog/*.v)
 
+# slew at the macro input pins against the limit of the macro's view, at both corners
+check-macro-slew: $(FLOW_DIR)/11_eco.odb
+	$(call layout,scripts/macro_pin_slew.tcl) 2>&1 | tee $(FLOW_DIR)/logs/macro_pin_slew.log \
+	  | grep -E "^(class|addr|din|wmask|csb|web|Error)"
+
+# worst paths of each corner, timed with the parasitics of a sign-off run
+SIGNOFF_OUT ?= $(BUILD)/signoff/htb
+PATHS_DIR = $(BUILD)/paths
+paths: $(FLOW_DIR)/11_eco.odb
+	mkdir -p $(PATHS_DIR)
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef; \
+	  test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	  CORNER=$${corner%%:*} SPEF=$$spef OUT=$(PATHS_DIR)/worst_$${corner%%:*}.rpt \
+	    $(call layout,scripts/worst_paths.tcl) > $(PATHS_DIR)/$${corner%%:*}.log 2>&1 \
+	    || { tail -3 $(PATHS_DIR)/$${corner%%:*}.log; exit 1; }; \
+	  cat $(PATHS_DIR)/worst_$${corner%%:*}.rpt; \
+	done
+
 # everything from a clean checkout, then the sign-off command and the project's own checks
-signoff: gds picture handoff own-checks check-withdrawn
-	signoff run signoff/htb.toml
+SIGNOFF_ARGS ?=
+signoff: gds picture handoff own-checks check-withdrawn check-macro-slew
+	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 
 versions:
 	$(TOOL_VERSIONS)

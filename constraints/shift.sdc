@@ -22,6 +22,8 @@ set_case_analysis 1 [get_ports hresetn]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_transition 1.5 [current_design]
+# Macro input pins are held to 0.5 ns by the run-time copy of the macro's view, since
+# set_max_transition takes no pin.
 
 # on-chip variation
 set_timing_derate -early 0.95

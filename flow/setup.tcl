@@ -45,11 +45,21 @@ foreach line [split [read_text $lef] \n] {
 write_text $lef [join $out \n]
 
 # The typical view limits slew on address and mask pins to 0.04 ns, which no cell of the
-# library can drive. Drop that limit and let the constraints bound slew for the whole block.
+# library can drive, and its tables end at that slew. Every input pin but the clocks takes the
+# view's default limit of 0.5 ns instead, because the timer accepts no pin in set_max_transition.
+set macro_input_slew 0.5
 set lib $kit_dir/lib/${macro}_TT_1p8V_25C.lib
-set text [read_text $lib]
-regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text {} text
-write_text $lib $text
+set out {}
+set group ""
+foreach line [split [read_text $lib] \n] {
+    if {[regexp {^\s*max_transition\s*:} $line]} continue
+    regexp {^\s*(?:bus|pin)\((\w+)} $line -> group
+    lappend out $line
+    if {[regexp {^\s*direction\s*:\s*input\s*;} $line] && ![string match clk* $group]} {
+        lappend out "        max_transition : $macro_input_slew ;"
+    }
+}
+write_text $lib [join $out \n]
 
 # the withdrawn macro must be gone from every view
 foreach path [glob -directory $kit_dir */*] {

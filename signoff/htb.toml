@@ -20,6 +20,8 @@ sdc = ["constraints/shift.sdc"]
 
 # the kit's macro, from the run-time copy of its views, simulated by the project's model, which
 # reads back unknown data where port 1 reads the row that port 0 writes in the same cycle
+# The copy limits slew at every input pin but the clocks to the view's default of 0.5 ns in
+# place of the 0.04 ns that no cell meets, so no pin is listed under timing.macro_pin.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
@@ -44,12 +46,6 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-
-# The typical view limits slew at these pins to 0.04 ns, which no cell of the library drives.
-# The copy drops that limit, and the constraints' own limit holds them.
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the macro's typical view sets a 0.04 ns slew limit that no cell of the library meets"
 
 [[inserted]]
 hold = { scan_en = 0 }
