@@ -120,18 +120,21 @@ check-floorplan: $(FLOW_DIR)/5_detail_place.odb
 early: $(FLOW_DIR)/5_detail_place.odb
 	signoff run signoff/htb.toml --early $(FLOW_DIR)/5_detail_place.def
 
-# hand-off views: GDS, abstract, timing views per corner, netlist, parasitics and constraints
+# hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing view for each mode and corner
 HANDOFF_DIR = $(BUILD)/handoff
+MODES = func shift
+CORNERS = slow fast
 handoff: $(HANDOFF_DIR)/done
-$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC)
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1; \
-	  cp $(FLOW_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/htb_$$corner.spef; \
-	done
+$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(HANDOFF_DIR)/logs/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl) > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done; done
+	for corner in $(CORNERS); do cp $(FLOW_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/htb_$$corner.spef; done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/htb.gds
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/htb_shift_source.sdc
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/htb_func_source.sdc
+	cat $(HANDOFF_DIR)/htb_clock_latency.rpt
 	ls $(HANDOFF_DIR)/htb* > $@
 
 # the withdrawn macro must appear in no view that the flow reads or writes
