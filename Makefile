@@ -22,7 +22,7 @@ LOAD = flow/load.tcl
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
 .PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE \
-	handoff check-withdrawn signoff
+	handoff handoff-check check-withdrawn signoff
 all: timing gds picture
 
 # A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
@@ -136,6 +136,19 @@ $(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.t
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/htb.gds
 	cat $(HANDOFF_DIR)/htb_clock_latency.rpt
 	ls $(HANDOFF_DIR)/htb* > $@
+
+# each timing view read back against the port budgets; VIEWS names another folder of views
+VIEWS ?= $(HANDOFF_DIR)
+handoff-check: $(HANDOFF_DIR)/done scripts/read_views.tcl
+	rm -f $(VIEWS)/views.rpt && mkdir -p $(VIEWS)/logs
+	failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(VIEWS)/logs/read_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(call layout,scripts/read_views.tcl) > $$log 2>&1 \
+	    || { failed=1; grep -q '^FAIL' $$log || tail -5 $$log; }; \
+	done; done; \
+	cat $(VIEWS)/views.rpt 2> /dev/null || true; \
+	if [ $$failed = 1 ]; then echo "handoff-check: FAILED, logs in $(VIEWS)/logs"; exit 1; fi
 
 # the withdrawn macro must appear in no view that the flow reads or writes
 check-withdrawn: $(FLOW_DIR)/final.gds
