@@ -52,7 +52,7 @@ Clocks
    * - ``clk``
      - 9.615 ns
      - 40 ns
-     - core clock, tree rooted at the pin, about 3.9 ns of insertion delay
+     - core clock, tree rooted at the pin
    * - ``hclk``
      - 20 ns
      - 40 ns
@@ -63,6 +63,39 @@ The block crosses between them only through its own synchronizers and bounds
 each direction with a maximum delay of one ``clk`` period, so no chip-level
 exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
+
+The insertion delay below is measured from each clock pin to every sink of
+the final layout of run 10, with its extracted parasitics. The delay of a
+sink is the midpoint of its early and late arrival, which takes out the 5%
+derates. It is the same in both modes. ``make handoff`` writes these figures
+to ``htb_clock_latency.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 20
+
+   * - Clock
+     - Sinks
+     - ss_100C_1v60, min / mean / max
+     - ff_n40C_1v95, min / mean / max
+   * - ``clk``
+     - 18,867 registers
+     - 3.384 / 3.488 / 3.602 ns
+     - 1.218 / 1.285 / 1.328 ns
+   * - ``clk``
+     - 28 clock pins of the 14 macros
+     - 3.388 / 3.455 / 3.509 ns
+     - 1.262 / 1.281 / 1.311 ns
+   * - ``hclk``
+     - 92 registers
+     - 0.994 / 0.997 / 1.003 ns
+     - 0.382 / 0.384 / 0.386 ns
+
+The port budgets count from the mean at the registers. They hold if the chip
+clocks the registers at the far end of each port that long after the
+block's clock pin, 3.488 ns at ss_100C_1v60 and 1.285 ns at ff_n40C_1v95.
+The timing views give the least and greatest delay at the registers as
+their clock tree paths.
 
 Resets, modes and straps
 ------------------------
@@ -104,9 +137,34 @@ Power
 -----
 
 The supplies are ``vccd1`` and ``vssd1``. The block's supply pins are its
-met5 straps, 1.6 um wide at a pitch of 54.4 um (offset 27.2 um), where the
-chip's met5 straps must land. Under them are met4 straps at 55.2 um and the
-met1 rails. Each macro's met4 ring is tied to the met5 straps that cross it.
+met5 straps, where the chip's met5 straps must land. They run east to west
+from x = 10.12 um to 3,250.82 um and are 1.6 um wide. The straps of each net
+repeat every 54.4 um, and each ``vssd1`` strap lies 27.2 um above a
+``vccd1`` strap. The positions below are the strap centres in the block's
+coordinates, as the abstract gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 18 14
+
+   * - Net
+     - Straps
+     - Lowest centre
+     - Highest centre
+     - Pitch
+   * - ``vccd1``
+     - 37
+     - y = 38.08 um
+     - y = 1,996.48 um
+     - 54.4 um
+   * - ``vssd1``
+     - 37
+     - y = 65.28 um
+     - y = 2,023.68 um
+     - 54.4 um
+
+Under them are met4 straps at 55.2 um and the met1 rails. Each macro's met4
+ring is tied to the met5 straps that cross it.
 
 The block holds its own static IR drop within 3% of each rail, taking each
 macro at 4 mW. In the chip the drop of the chip's grid down to the block's
@@ -152,17 +210,277 @@ Port registers are clocked from the same tree as the core, so the skew at the
 pins is within the tree's own skew. The drive assumed at every input is a
 ``sky130_fd_sc_hd__buf_4`` and the load at every output 10 fF.
 
-Hand-off views
---------------
-
-``make handoff`` writes every view into ``build/handoff``. The timing views
-are written one corner to a session, so that the fast view keeps its own
-clock-to-output delays, and without the driving cell of the ports, which the
-level above supplies.
+The table below gives the port timing of the hand-off views of run 10, as
+``make handoff-check`` reads them back. Each view is read alone into a
+wrapper netlist with the mode's clocks at its ports. The budgets are set as
+external delays from a virtual clock at the mean register delay of the clock
+table, with minimum external delays of 0, the drive and load above and the
+5% derates of the constraints. For inputs the table gives the largest setup
+and hold time of the group, and for outputs the largest and smallest
+clock-to-output at 10 fF, each as the view gives it. The slacks are the worst
+of the group against its budget. Unread inputs (``enq_data[63:54]`` and
+``htrans[0]``) have no arc and are left out. In ``shift`` only the scan ports
+are listed, since the functional ports carry no budget there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 24
+   :widths: 26 8 14 12 12 8 10 10
+
+   * - Ports
+     - Mode
+     - Corner
+     - Setup or max. clock-to-output (ns)
+     - Hold or min. clock-to-output (ns)
+     - Budget (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``enq_*``, ``rel_*``, ``deq_*`` in
+     - ``func``
+     - ss_100C_1v60
+     - 0.919
+     - 2.574
+     - 4.3
+     - 0.424
+     - 0.706
+   * - ``enq_*``, ``rel_*``, ``deq_*`` out
+     - ``func``
+     - ss_100C_1v60
+     - 6.283
+     - 4.598
+     - 4.3
+     - 1.742
+     - 0.655
+   * - ``pause[*]`` in
+     - ``func``
+     - ss_100C_1v60
+     - -1.030
+     - 2.478
+     - 5.2
+     - 1.479
+     - 0.887
+   * - AHB-Lite in
+     - ``func``
+     - ss_100C_1v60
+     - 3.070
+     - 0.180
+     - 8.0
+     - 7.266
+     - 0.750
+   * - AHB-Lite out
+     - ``func``
+     - ss_100C_1v60
+     - 3.236
+     - 2.474
+     - 8.0
+     - 8.949
+     - 1.253
+   * - ``hresetn`` release
+     - ``func``
+     - ss_100C_1v60
+     - 0.402
+     - 0.369
+     - 8.0
+     - 9.917
+     - 0.559
+   * - ``scan_in``, chains 0 to 7
+     - ``func``
+     - ss_100C_1v60
+     - -0.811
+     - 2.701
+     - 4.3
+     - 2.157
+     - 0.579
+   * - ``scan_out``, chains 0 to 7
+     - ``func``
+     - ss_100C_1v60
+     - 6.335
+     - 5.218
+     - 4.3
+     - 1.688
+     - 1.245
+   * - ``scan_in``, chain 8
+     - ``func``
+     - ss_100C_1v60
+     - 0.799
+     - -0.300
+     - 8.0
+     - 9.539
+     - 1.211
+   * - ``scan_out``, chain 8
+     - ``func``
+     - ss_100C_1v60
+     - 2.703
+     - 2.391
+     - 8.0
+     - 9.509
+     - 1.175
+   * - ``enq_*``, ``rel_*``, ``deq_*`` in
+     - ``func``
+     - ff_n40C_1v95
+     - 0.112
+     - 1.023
+     - 4.3
+     - 3.557
+     - 0.155
+   * - ``enq_*``, ``rel_*``, ``deq_*`` out
+     - ``func``
+     - ff_n40C_1v95
+     - 2.160
+     - 1.659
+     - 4.3
+     - 3.979
+     - 0.177
+   * - ``pause[*]`` in
+     - ``func``
+     - ff_n40C_1v95
+     - -0.510
+     - 0.957
+     - 5.2
+     - 3.281
+     - 0.253
+   * - AHB-Lite in
+     - ``func``
+     - ff_n40C_1v95
+     - 0.794
+     - 0.143
+     - 8.0
+     - 10.196
+     - 0.184
+   * - AHB-Lite out
+     - ``func``
+     - ff_n40C_1v95
+     - 1.102
+     - 0.867
+     - 8.0
+     - 10.607
+     - 0.370
+   * - ``hresetn`` release
+     - ``func``
+     - ff_n40C_1v95
+     - 0.193
+     - 0.099
+     - 8.0
+     - 10.791
+     - 0.228
+   * - ``scan_in``, chains 0 to 7
+     - ``func``
+     - ff_n40C_1v95
+     - -0.410
+     - 1.016
+     - 4.3
+     - 4.080
+     - 0.162
+   * - ``scan_out``, chains 0 to 7
+     - ``func``
+     - ff_n40C_1v95
+     - 2.244
+     - 1.857
+     - 4.3
+     - 3.891
+     - 0.365
+   * - ``scan_in``, chain 8
+     - ``func``
+     - ff_n40C_1v95
+     - 0.170
+     - -0.043
+     - 8.0
+     - 10.821
+     - 0.364
+   * - ``scan_out``, chain 8
+     - ``func``
+     - ff_n40C_1v95
+     - 0.932
+     - 0.850
+     - 8.0
+     - 10.786
+     - 0.355
+   * - ``scan_in``, chains 0 to 7
+     - ``shift``
+     - ss_100C_1v60
+     - -0.811
+     - 2.701
+     - 8.0
+     - 27.931
+     - 0.579
+   * - ``scan_out``, chains 0 to 7
+     - ``shift``
+     - ss_100C_1v60
+     - 6.335
+     - 5.218
+     - 8.0
+     - 27.462
+     - 1.245
+   * - ``scan_in``, chain 8
+     - ``shift``
+     - ss_100C_1v60
+     - 0.799
+     - -0.300
+     - 8.0
+     - 28.939
+     - 1.211
+   * - ``scan_out``, chain 8
+     - ``shift``
+     - ss_100C_1v60
+     - 2.703
+     - 2.391
+     - 8.0
+     - 28.909
+     - 1.175
+   * - ``scan_in``, chains 0 to 7
+     - ``shift``
+     - ff_n40C_1v95
+     - -0.410
+     - 1.016
+     - 8.0
+     - 29.854
+     - 0.162
+   * - ``scan_out``, chains 0 to 7
+     - ``shift``
+     - ff_n40C_1v95
+     - 2.244
+     - 1.857
+     - 8.0
+     - 29.665
+     - 0.365
+   * - ``scan_in``, chain 8
+     - ``shift``
+     - ff_n40C_1v95
+     - 0.170
+     - -0.043
+     - 8.0
+     - 30.221
+     - 0.364
+   * - ``scan_out``, chain 8
+     - ``shift``
+     - ff_n40C_1v95
+     - 0.932
+     - 0.850
+     - 8.0
+     - 30.186
+     - 0.355
+
+The setup and hold times of a view hold the block's own derates, but its
+delay arcs hold none, so the level above must derate the block's
+clock-to-output as it derates its own cells. Port by port, the slacks above
+lie within 16 ps (optimistic) and 0.10 ns (pessimistic) of the block's own
+timing on the same parasitics at ss_100C_1v60 in ``func``. The views leave out the constraints'
+exceptions that name a clock as their end. These are the bounds of the
+clock crossings inside the block, and no port arc crosses between the
+clocks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff``. Each timing view
+is written in a session of its own, with the libraries of one corner and
+the constraints of one mode, so that the fast views keep their own
+clock-to-output. The constraints are read without their driving cells,
+which the level above supplies. The abstract obstructs met1 to met4 over the
+whole block and leaves met5 open, but for the supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 30
 
    * - View
      - Contents
@@ -171,11 +489,14 @@ level above supplies.
      - merged layout with the macros' own layouts
      - ``htb.gds``
    * - LEF
-     - abstract with pins, obstructions and supply straps
+     - abstract with the signal pins on met2, the supply pins on met5
+       (``vccd1`` as power, ``vssd1`` as ground) and the obstructions
      - ``htb.lef``
    * - Liberty
-     - timing model at the slow and fast corners
-     - ``htb_ss_100C_1v60.lib``, ``htb_ff_n40C_1v95.lib``
+     - timing model of one mode at one corner, in a library of the same
+       name as the file
+     - ``htb_func_ss_100C_1v60.lib``, ``htb_func_ff_n40C_1v95.lib``,
+       ``htb_shift_ss_100C_1v60.lib``, ``htb_shift_ff_n40C_1v95.lib``
    * - netlist
      - routed netlist after the ECO, with scan chains
      - ``htb.v``
@@ -183,9 +504,25 @@ level above supplies.
      - extracted parasitics at the slow and fast corners
      - ``htb_slow.spef``, ``htb_fast.spef``
    * - SDC
-     - the functional constraints as the layout tool resolves them, and the
-       source constraints of both modes
-     - ``htb_func.sdc``, ``htb_func_source.sdc``, ``htb_shift_source.sdc``
+     - the constraints of each mode as the timer resolves them
+     - ``htb_func.sdc``, ``htb_shift.sdc``
+   * - clock report
+     - insertion delay of each clock at each corner and mode
+     - ``htb_clock_latency.rpt``
+   * - list
+     - the files above
+     - ``done``
+   * - logs
+     - a log of each session, the constraints without driving cells and the
+       abstract before its obstructions are trimmed
+     - ``logs/``
+
+``make handoff-check`` adds ``views.rpt``, the table of the previous section,
+and the wrapper netlists and logs of its sessions in ``logs/``. It fails on a
+missing view, a port group without ports, a missing arc or a broken budget.
+``VIEWS`` names another folder of views. The check was seen to fail on a
+copy in ``build/handoff-bad``, in which one view lacked the setup arc of
+``pause[3]`` and another view was deleted.
 
 The views are built from the block's own checkout with the installed tools,
 and the tools that run each step are listed in the document Tools, kept
