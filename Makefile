@@ -22,7 +22,7 @@ LOAD = flow/load.tcl
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
 .PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE \
-	handoff check-withdrawn signoff check-macro-slew paths
+	handoff handoff-check check-withdrawn signoff check-macro-slew paths
 all: timing gds picture
 
 # A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
@@ -120,19 +120,35 @@ check-floorplan: $(FLOW_DIR)/5_detail_place.odb
 early: $(FLOW_DIR)/5_detail_place.odb
 	signoff run signoff/htb.toml --early $(FLOW_DIR)/5_detail_place.def
 
-# hand-off views: GDS, abstract, timing views per corner, netlist, parasitics and constraints
+# hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing view for each mode and corner
 HANDOFF_DIR = $(BUILD)/handoff
+MODES = func shift
+CORNERS = slow fast
 handoff: $(HANDOFF_DIR)/done
-$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC)
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_DIR)/$$corner.log 2>&1; \
-	  cp $(FLOW_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/htb_$$corner.spef; \
-	done
+$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(HANDOFF_DIR)/logs/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl) > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	done; done
+	for corner in $(CORNERS); do cp $(FLOW_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/htb_$$corner.spef; done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/htb.gds
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/htb_shift_source.sdc
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/htb_func_source.sdc
+	cat $(HANDOFF_DIR)/htb_clock_latency.rpt
 	ls $(HANDOFF_DIR)/htb* > $@
+
+# each timing view read back against the port budgets; VIEWS names another folder of views
+VIEWS ?= $(HANDOFF_DIR)
+handoff-check: $(HANDOFF_DIR)/done scripts/read_views.tcl
+	rm -f $(VIEWS)/views.rpt && mkdir -p $(VIEWS)/logs
+	failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(VIEWS)/logs/read_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(call layout,scripts/read_views.tcl) > $$log 2>&1 \
+	    || { failed=1; grep -q '^FAIL' $$log || tail -5 $$log; }; \
+	done; done; \
+	cat $(VIEWS)/views.rpt 2> /dev/null || true; \
+	if [ $$failed = 1 ]; then echo "handoff-check: FAILED, logs in $(VIEWS)/logs"; exit 1; fi
 
 # the withdrawn macro must appear in no view that the flow reads or writes
 check-withdrawn: $(FLOW_DIR)/final.gds
@@ -160,7 +176,7 @@ paths: $(FLOW_DIR)/11_eco.odb
 
 # everything from a clean checkout, then the sign-off command and the project's own checks
 SIGNOFF_ARGS ?=
-signoff: gds picture handoff own-checks check-withdrawn check-macro-slew
+signoff: gds picture handoff handoff-check own-checks check-withdrawn check-macro-slew
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 
 versions:
