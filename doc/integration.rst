@@ -65,7 +65,7 @@ exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
 
 The insertion delay below is measured from each clock pin to every sink of
-the final layout of run 10, with its extracted parasitics. The delay of a
+the final layout of run 12, with its extracted parasitics. The delay of a
 sink is the midpoint of its early and late arrival, which takes out the 5%
 derates. It is the same in both modes. ``make handoff`` writes these figures
 to ``htb_clock_latency.rpt``.
@@ -80,20 +80,20 @@ to ``htb_clock_latency.rpt``.
      - ff_n40C_1v95, min / mean / max
    * - ``clk``
      - 18,867 registers
-     - 3.384 / 3.488 / 3.602 ns
-     - 1.218 / 1.285 / 1.328 ns
+     - 3.509 / 3.679 / 3.802 ns
+     - 1.294 / 1.368 / 1.426 ns
    * - ``clk``
      - 28 clock pins of the 14 macros
-     - 3.388 / 3.455 / 3.509 ns
-     - 1.262 / 1.281 / 1.311 ns
+     - 3.221 / 3.583 / 3.774 ns
+     - 1.168 / 1.323 / 1.393 ns
    * - ``hclk``
      - 92 registers
-     - 0.994 / 0.997 / 1.003 ns
-     - 0.382 / 0.384 / 0.386 ns
+     - 0.823 / 0.827 / 0.828 ns
+     - 0.315 / 0.321 / 0.323 ns
 
 The port budgets count from the mean at the registers. They hold if the chip
 clocks the registers at the far end of each port that long after the
-block's clock pin, 3.488 ns at ss_100C_1v60 and 1.285 ns at ff_n40C_1v95.
+block's clock pin, 3.679 ns at ss_100C_1v60 and 1.368 ns at ff_n40C_1v95.
 The timing views give the least and greatest delay at the registers as
 their clock tree paths.
 
@@ -210,7 +210,7 @@ Port registers are clocked from the same tree as the core, so the skew at the
 pins is within the tree's own skew. The drive assumed at every input is a
 ``sky130_fd_sc_hd__buf_4`` and the load at every output 10 fF.
 
-The table below gives the port timing of the hand-off views of run 10, as
+The table below gives the port timing of the hand-off views of run 12, as
 ``make handoff-check`` reads them back. Each view is read alone into a
 wrapper netlist with the mode's clocks at its ports. The budgets are set as
 external delays from a virtual clock at the mean register delay of the clock
@@ -237,236 +237,252 @@ are listed, since the functional ports carry no budget there.
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ``func``
      - ss_100C_1v60
-     - 0.919
-     - 2.574
+     - 0.732
+     - 2.750
      - 4.3
-     - 0.424
-     - 0.706
+     - 0.412
+     - 0.713
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ``func``
      - ss_100C_1v60
-     - 6.283
-     - 4.598
+     - 6.468
+     - 4.759
      - 4.3
-     - 1.742
-     - 0.655
+     - 1.730
+     - 0.608
    * - ``pause[*]`` in
      - ``func``
      - ss_100C_1v60
-     - -1.030
-     - 2.478
+     - -1.245
+     - 2.785
      - 5.2
-     - 1.479
-     - 0.887
+     - 1.493
+     - 0.757
    * - AHB-Lite in
      - ``func``
      - ss_100C_1v60
-     - 3.070
-     - 0.180
+     - 3.222
+     - -0.004
      - 8.0
-     - 7.266
-     - 0.750
+     - 7.293
+     - 0.768
    * - AHB-Lite out
      - ``func``
      - ss_100C_1v60
-     - 3.236
-     - 2.474
+     - 3.219
+     - 2.416
      - 8.0
-     - 8.949
-     - 1.253
+     - 8.806
+     - 1.377
    * - ``hresetn`` release
      - ``func``
      - ss_100C_1v60
-     - 0.402
-     - 0.369
+     - 0.140
+     - 0.568
      - 8.0
-     - 9.917
-     - 0.559
+     - 10.238
+     - 0.306
    * - ``scan_in``, chains 0 to 7
      - ``func``
      - ss_100C_1v60
-     - -0.811
-     - 2.701
+     - -1.113
+     - 2.829
      - 4.3
-     - 2.157
-     - 0.579
+     - 2.259
+     - 0.631
    * - ``scan_out``, chains 0 to 7
      - ``func``
      - ss_100C_1v60
-     - 6.335
-     - 5.218
+     - 6.419
+     - 5.228
      - 4.3
-     - 1.688
-     - 1.245
+     - 1.781
+     - 1.054
    * - ``scan_in``, chain 8
      - ``func``
      - ss_100C_1v60
-     - 0.799
-     - -0.300
+     - 0.429
+     - 0.015
      - 8.0
-     - 9.539
-     - 1.211
+     - 10.074
+     - 0.752
    * - ``scan_out``, chain 8
      - ``func``
      - ss_100C_1v60
-     - 2.703
-     - 2.391
+     - 2.353
+     - 2.105
      - 8.0
-     - 9.509
-     - 1.175
+     - 9.715
+     - 1.081
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ``func``
      - ff_n40C_1v95
-     - 0.112
-     - 1.023
+     - -0.015
+     - 1.121
      - 4.3
-     - 3.557
-     - 0.155
+     - 3.598
+     - 0.135
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ``func``
      - ff_n40C_1v95
-     - 2.160
-     - 1.659
+     - 2.261
+     - 1.749
      - 4.3
-     - 3.979
-     - 0.177
+     - 3.952
+     - 0.175
    * - ``pause[*]`` in
      - ``func``
      - ff_n40C_1v95
-     - -0.510
-     - 0.957
+     - -0.596
+     - 1.053
      - 5.2
-     - 3.281
-     - 0.253
+     - 3.279
+     - 0.234
    * - AHB-Lite in
      - ``func``
      - ff_n40C_1v95
-     - 0.794
-     - 0.143
+     - 0.856
+     - 0.078
      - 8.0
-     - 10.196
-     - 0.184
+     - 10.200
+     - 0.188
    * - AHB-Lite out
      - ``func``
      - ff_n40C_1v95
-     - 1.102
+     - 1.083
      - 0.867
      - 8.0
-     - 10.607
-     - 0.370
+     - 10.567
+     - 0.437
    * - ``hresetn`` release
      - ``func``
      - ff_n40C_1v95
-     - 0.193
-     - 0.099
+     - 0.087
+     - 0.179
      - 8.0
-     - 10.791
-     - 0.228
+     - 10.919
+     - 0.127
    * - ``scan_in``, chains 0 to 7
      - ``func``
      - ff_n40C_1v95
-     - -0.410
-     - 1.016
+     - -0.544
+     - 1.110
      - 4.3
-     - 4.080
-     - 0.162
+     - 4.127
+     - 0.146
    * - ``scan_out``, chains 0 to 7
      - ``func``
      - ff_n40C_1v95
-     - 2.244
-     - 1.857
+     - 2.304
+     - 1.884
      - 4.3
-     - 3.891
-     - 0.365
+     - 3.906
+     - 0.303
    * - ``scan_in``, chain 8
      - ``func``
      - ff_n40C_1v95
-     - 0.170
-     - -0.043
+     - 0.063
+     - 0.065
      - 8.0
-     - 10.821
-     - 0.364
+     - 10.988
+     - 0.202
    * - ``scan_out``, chain 8
      - ``func``
      - ff_n40C_1v95
-     - 0.932
-     - 0.850
+     - 0.813
+     - 0.749
      - 8.0
-     - 10.786
-     - 0.355
+     - 10.852
+     - 0.324
    * - ``scan_in``, chains 0 to 7
      - ``shift``
      - ss_100C_1v60
-     - -0.811
-     - 2.701
+     - -1.113
+     - 2.829
      - 8.0
-     - 27.931
-     - 0.579
+     - 28.033
+     - 0.631
    * - ``scan_out``, chains 0 to 7
      - ``shift``
      - ss_100C_1v60
-     - 6.335
-     - 5.218
+     - 6.419
+     - 5.228
      - 8.0
-     - 27.462
-     - 1.245
+     - 27.555
+     - 1.054
    * - ``scan_in``, chain 8
      - ``shift``
      - ss_100C_1v60
-     - 0.799
-     - -0.300
+     - 0.429
+     - 0.015
      - 8.0
-     - 28.939
-     - 1.211
+     - 29.474
+     - 0.752
    * - ``scan_out``, chain 8
      - ``shift``
      - ss_100C_1v60
-     - 2.703
-     - 2.391
+     - 2.353
+     - 2.105
      - 8.0
-     - 28.909
-     - 1.175
+     - 29.115
+     - 1.081
    * - ``scan_in``, chains 0 to 7
      - ``shift``
      - ff_n40C_1v95
-     - -0.410
-     - 1.016
+     - -0.544
+     - 1.110
      - 8.0
-     - 29.854
-     - 0.162
+     - 29.901
+     - 0.146
    * - ``scan_out``, chains 0 to 7
      - ``shift``
      - ff_n40C_1v95
-     - 2.244
-     - 1.857
+     - 2.304
+     - 1.884
      - 8.0
-     - 29.665
-     - 0.365
+     - 29.680
+     - 0.303
    * - ``scan_in``, chain 8
      - ``shift``
      - ff_n40C_1v95
-     - 0.170
-     - -0.043
+     - 0.063
+     - 0.065
      - 8.0
-     - 30.221
-     - 0.364
+     - 30.388
+     - 0.202
    * - ``scan_out``, chain 8
      - ``shift``
      - ff_n40C_1v95
-     - 0.932
-     - 0.850
+     - 0.813
+     - 0.749
      - 8.0
-     - 30.186
-     - 0.355
+     - 30.252
+     - 0.324
 
 The setup and hold times of a view hold the block's own derates, but its
 delay arcs hold none, so the level above must derate the block's
-clock-to-output as it derates its own cells. Port by port, the slacks above
-lie within 16 ps (optimistic) and 0.10 ns (pessimistic) of the block's own
-timing on the same parasitics at ss_100C_1v60 in ``func``. The views leave out the constraints'
-exceptions that name a clock as their end. These are the bounds of the
+clock-to-output as it derates its own cells. On the views of run 10 the
+slacks lay, port by port, within 16 ps (optimistic) and 0.10 ns
+(pessimistic) of the block's own timing on the same parasitics at
+ss_100C_1v60 in ``func``. That comparison was not repeated on run 12.
+The views leave out the constraints' exceptions that name a clock as their
+end. These are the bounds of the
 clock crossings inside the block, and no port arc crosses between the
 clocks.
+
+Macros
+------
+
+The 14 macros are ``sky130_sram_1kbyte_1rw1r_32x256_8`` from the kit's SRAM
+release, placed inside the block. Their timing view is typical only, at
+1.8 V and 25 C, and serves both corners with a 10% derate on the macros' own
+delays. Every slack through a macro, the block's power and its IR drop
+therefore rest on that view and are estimates.
+
+The view's tables end at 0.04 ns of input slew. Every macro input pin but
+the clocks is held to 0.5 ns of slew, the view's default limit, at both
+corners. The worst slew at these pins in run 12 is 0.356 ns at
+ss_100C_1v60 and 0.160 ns at ff_n40C_1v95 (``make check-macro-slew``).
 
 Hand-off views
 --------------

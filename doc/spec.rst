@@ -502,9 +502,9 @@ cells and its first placement 81,070 (run 1 of the run table). One step of
 (about 60 cells a link) and the search (about 23). The placed count moves by
 more than that from one flow setting to the next (81,070 to 85,265 cells in
 runs 1 and 2 on one netlist), so 384 links, the nearest to 82,000 placed
-cells at the first placement, were kept. The current RTL gives 73,996 cells
-at synthesis, 83,028 after detailed placement and 87,088 in the final layout
-(run 10).
+cells at the first placement, were kept. The frozen RTL gives 73,996 cells
+at synthesis. Run 12, with the macro input slew limit below, has 84,234
+after detailed placement and 92,556 in the final layout (record 08).
 
 Floorplan
 ---------
@@ -515,7 +515,9 @@ counting each flop at the size of its scan twin, and the 14 macros take
 (913,497 + 2,669,976) / 0.55 = 6,515,405 um2, which at 1.6:1 is a core of
 3,240.70 by 2,015.52 um on the site grid. A ring of 22 sites (10.12 um) and
 4 rows (10.88 um) gives a die of 3,260.94 by 2,037.28 um, 6.64 mm2 at
-1.601:1, with a starting utilization of 54.9%.
+1.601:1, with a starting utilization of 54.9% for the first synthesis. The
+frozen RTL synthesizes to 902,752 um2 of cells counted the same way, which
+starts at 54.7% (runs 10 and 12).
 
 The macros stand in three rows at the north edge. The top row holds bank 0 of
 every 64-bit table, from west to east ``fm_b0_w0``, ``fm_b0_w1``,
@@ -564,6 +566,18 @@ macro, the bank multiplexer and the setup of the capturing register, or for
 the head pointer of dequeue cycle 1 the route to the ``ds`` address pins and
 their setup (0.11 ns). Both figures rest on the typical-only SRAM model and
 are estimates.
+
+The macro's view gives its setup, hold and clock-to-data figures in tables
+that end at 0.04 ns of input slew, and the tables are flat, so the view says
+nothing about slower edges. It limits the address and mask pins to 0.04 ns,
+which no cell of the library can drive through the route to a macro, and it
+gives 0.5 ns as the library's default limit. Every macro input pin but the
+clocks (address, data, mask, chip select and write enable of both ports) is
+therefore held to 0.5 ns at every corner, the view's own default and no
+looser. The timer takes no pin in ``set_max_transition``, so the set-up step
+writes the limit into the run-time copy of the view, which the flow's repairs
+and sign-off both read. The worst slew at these pins is 0.356 ns at
+ss_100C_1v60 and 0.160 ns at ff_n40C_1v95 (run 12, ``make check-macro-slew``).
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,8 @@ proc path_kind {from to} {
     if {[regexp {/SC[DE]$} $to]} { return "scan chain" }
     if {[string match *u_sync* $from] || [string match *u_sync* $to] || [string match *access_* $from]} { return "crossing" }
     foreach {pattern kind} {u_timers* timers u_search* search u_ingress* "enqueue loop" u_meter* "enqueue loop"
-                            u_queue* "dequeue loop" u_shaper* "dequeue loop" u_egress* "dequeue loop"} {
+                            u_queue* "dequeue loop" u_shaper* "dequeue loop" u_egress* "dequeue loop"
+                            u_config* configuration u_ahb* configuration} {
         if {[string match $pattern $to]} { return $kind }
     }
     return other
