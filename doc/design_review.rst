@@ -23,7 +23,7 @@ numbered as in the run table.
      - serious
      - Time from the descriptor two or four ahead in cycle 3, its levels in
        cycle 5, and add, cap, color and debit as a two-cycle loop.
-     - ``test=meter``, pipeline model
+     - ``test=meter`` (``far_carry``), pipeline model
    * - R2
      - A drop queued in cycle 7 first showed on ``rel_valid`` in cycle 8.
      - serious

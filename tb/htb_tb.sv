@@ -1115,6 +1115,8 @@ module htb_tb;
     rel_hold_low = 0;
     drain();
 
+    far_carry();
+
     // mixed traffic on the small buckets
     deq_ready_percent = 80;
     repeat (600) begin
@@ -1128,6 +1130,75 @@ module htb_tb;
   endtask
 
   int short_lengths[] = '{0, 1, 40, 43, 44, 45, 63, 64, 68, 100, 107, 108, 147, 148, 149, 200, 16383};
+
+  // The peak rate of profile 7 is 1 + 1/32 byte per tick, so a refill over an odd number of ticks drops
+  // half of 1/16 byte. Each flow is emptied to 136 bytes, and 31 ticks later one descriptor is taken just
+  // before a tick boundary and one of the same flow four cycles later, just after it, with a descriptor of
+  // another flow between them. Behind a red descriptor the two dropped halves make up 1/16 byte and leave
+  // exactly the 169 bytes that the second one needs. Behind a green or yellow one the half is lost, and
+  // the second one is red by 1/16 byte.
+  task automatic far_carry();
+    int flow[2] = '{120, 121};
+    int ahead_length[2] = '{1518, 44};
+    int behind_length[2] = '{149, 85};
+    htb_descriptor first[2], ahead[2], between[2], behind[2];
+    longint low, high, target[2];
+    int link, phase;
+
+    set_profile(7, 0, 20'h01080, 0, 200);
+    foreach (flow[i])
+      reg_write(addr_flow_profile(flow[i]), 7);
+    drain();
+
+    // the time of a descriptor is the time base 3 cycles after its acceptance
+    low = meters.offset_low();
+    high = meters.offset_high();
+    if (high - low > 1)
+      fail($sformatf("time base offset known only to %0d..%0d", low, high));
+    target[0] = cycle + 2100;
+    forever begin
+      phase = int'((target[0] + 3 + low) % 64);
+      if (target[0] % 2 == slot_parity && phase >= 60 && phase <= 62)
+        break;
+      target[0]++;
+    end
+    target[1] = target[0] + 64;
+
+    link = random_link(3);
+    foreach (flow[i]) begin
+      first[i] = make(flow[i], link, 44);
+      ahead[i] = make(flow[i], link, ahead_length[i]);
+      between[i] = make(122, link, 44);
+      behind[i] = make(flow[i], link, behind_length[i]);
+    end
+
+    foreach (flow[i]) begin
+      wait_cycles(int'(target[i] - 2024 - 1 - cycle));
+      send(first[i]);
+    end
+    foreach (flow[i]) begin
+      wait_cycles(int'(target[i] - 1 - cycle));
+      send(ahead[i]);
+      send(between[i]);
+      send(behind[i]);
+    end
+    drain();
+
+    foreach (flow[i]) begin
+      if (first[i].accept_cycle != target[i] - 2024 || ahead[i].accept_cycle != target[i] ||
+          behind[i].accept_cycle != target[i] + 4)
+        fail($sformatf("flow %0d: descriptors accepted at %0d, %0d and %0d, meant for %0d, %0d and %0d", flow[i],
+                       first[i].accept_cycle, ahead[i].accept_cycle, behind[i].accept_cycle, target[i] - 2024,
+                       target[i], target[i] + 4));
+      if (behind[i].may_red == behind[i].may_pass)
+        fail($sformatf("flow %0d: alignments of the time base disagree on handle %04h", flow[i], behind[i].handle));
+    end
+    if (!ahead[0].dropped || !behind[0].sent || behind[0].color_bit != 1)
+      fail($sformatf("flow %0d: behind a red descriptor %04h was %s, expected yellow", flow[0], behind[0].handle,
+                     behind[0].sent ? "sent green" : "dropped"));
+    if (!ahead[1].sent || !behind[1].dropped)
+      fail($sformatf("flow %0d: behind a yellow descriptor %04h was sent, expected red", flow[1], behind[1].handle));
+  endtask
 
   // The second descriptor of a link is accepted at a sweep of cycles around the first one's win, so that
   // its pointer write lands on either side of the dequeue that empties the link. The win is taken as 4
@@ -1434,6 +1505,7 @@ module htb_tb;
       drain();
     end
     strict_ports = 0;
+
     check_counters();
   endtask
 
