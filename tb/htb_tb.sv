@@ -1506,8 +1506,57 @@ module htb_tb;
     end
     strict_ports = 0;
 
+    shaped_beside_busy();
     check_counters();
   endtask
+
+  // Half of the links are shaped to wait 1,344 cycles after a 64-byte frame, while unshaped traffic on the
+  // other half goes on until every shaped link has sent its second frame. The timer writes of the busy
+  // links then land while each shaped link waits. The halves swap for the second round.
+  task automatic shaped_beside_busy();
+    int shaped[$], busy[$];
+    reg_write(addr_port_cost(0), 0);
+    reg_write(addr_port_burst(0), 0);
+    foreach (link_alone[l])
+      link_alone[l] = 0;
+    shaping_check = 1;
+    for (int round = 0; round < 2; round++) begin
+      shaped.delete();
+      busy.delete();
+      for (int l = 0; l < num_links; l++)
+        if (l % 2 == round)
+          shaped.push_back(l);
+        else
+          busy.push_back(l);
+      foreach (shaped[i])
+        set_link(shaped[i], 16'd4096, 0, 0);
+      if (round > 0)
+        foreach (busy[i])
+          set_link(busy[i], 0, 0, 0);
+
+      pause_drive = 8'hFF;
+      wait_cycles(4);
+      foreach (shaped[i])
+        repeat (2)
+          send(make($urandom_range(511), shaped[i], 64));
+      wait_sent();
+      wait_cycles(30);
+      pause_drive = 8'h00;
+      while (holding(shaped)) begin
+        send(make($urandom_range(511), busy[$urandom_range(busy.size() - 1)], 64));
+        wait_cycles(6);
+      end
+      drain();
+    end
+    shaping_check = 0;
+  endtask
+
+  function automatic bit holding(int links[$]);
+    foreach (links[i])
+      if (link_order[links[i]].size() > 0)
+        return 1;
+    return 0;
+  endfunction
 
   // Within each group of eight the last member has a level of its own, and the others change from group to
   // group, so a write that lands on the wrong member or group shows. The second round writes in the other
