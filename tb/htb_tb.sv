@@ -1149,6 +1149,7 @@ module htb_tb;
     foreach (flow[i])
       reg_write(addr_flow_profile(flow[i]), 7);
     drain();
+    wait_cycles(1);
 
     // the time of a descriptor is the time base 3 cycles after its acceptance
     low = meters.offset_low();
