@@ -1884,17 +1884,23 @@ module htb_tb;
 
     every_flow_epoch(link);
     every_link_epoch();
-    for (int group = 0; group < 3; group++)
-      link_debt_epoch(group);
+    for (int group = 0; group < 3; group++) begin
+      link_debt_epoch(group, 2'd1);
+      link_debt_epoch(group, 2'd2);
+    end
     check_counters();
   endtask
 
   // Every flow is drained just before a flow epoch boundary. Right after it each flow must still be empty,
-  // and two epochs later each must be full again.
+  // and two epochs later each must be full again. The peak rate refills 1/256 byte per tick, which only an
+  // elapsed time taken from a wrong tag can turn into a full bucket. The epoch before the boundary is even,
+  // so a tag stored with its low bit set is a whole epoch off.
   task automatic every_flow_epoch(int shaped_link);
     bit [31:0] boundary;
-    set_profile(0, 0, 0, 16'd100, 16'd100);
+    set_profile(0, 0, 20'h00010, 16'd100, 16'd100);
     boundary = (((now_estimate() + 32'h0001_0000) >> 22) + 1) << 22;
+    if (!boundary[22])
+      boundary += 32'h0040_0000;
     jump_to(boundary - 1600);
     for (int round = 0; round < 3; round++) begin
       for (int f = 0; f < 512; f++)
@@ -1941,13 +1947,12 @@ module htb_tb;
 
   // A third of the links send three descriptors each. The second leaves in debt, and a link epoch boundary
   // falls between the first and the second, so the debt must carry into the new epoch and hold back the
-  // third. The boundary is one where TIME[20:19] goes from 0 to 1 or from 1 to 2.
-  task automatic link_debt_epoch(int group);
+  // third. The boundary is one where TIME[20:19] becomes epoch, 1 or 2.
+  task automatic link_debt_epoch(int group, bit [1:0] epoch);
     bit [31:0] boundary;
-    longint    start;
     boundary = (((now_estimate() + 32'h0010_0000) >> 19) + 1) << 19;
-    if (boundary[20:19] == 2'd3 || boundary[20:19] == 2'd0)
-      boundary = ((boundary >> 21) << 21) + 32'h0008_0000 + ((boundary[20:19] == 2'd3) ? 32'h0020_0000 : 32'h0);
+    while (boundary[20:19] != epoch)
+      boundary += 32'h0008_0000;
     jump_to(boundary - 1300);
     pause_drive = 8'hFF;
     for (int l = group; l < num_links; l += 3)
