@@ -1505,6 +1505,19 @@ module htb_tb;
       pause_drive[q] = 1'b0;
       drain();
     end
+
+    // every link at one level, so that the turn alone orders each port
+    for (int l = 0; l < num_links; l++)
+      if (settings.link_priority[l] != 0)
+        reg_write(addr_priority(l), 0);
+    pause_drive = 8'hFF;
+    wait_cycles(4);
+    for (int l = 0; l < num_links; l++)
+      send(make($urandom_range(511), l, 64));
+    wait_sent();
+    wait_cycles(30);
+    pause_drive = 8'h00;
+    drain();
     strict_ports = 0;
 
     shaped_beside_busy();
@@ -1693,6 +1706,7 @@ module htb_tb;
       reg_write(addr_port_cost(q), 0);
       reg_write(addr_port_burst(q), 0);
     end
+
     repeat (12) begin
       link = $urandom_range(num_links - 1);
       value = $urandom;
