@@ -1707,6 +1707,26 @@ module htb_tb;
       reg_write(addr_port_burst(q), 0);
     end
 
+    // port registers kept through accesses at other addresses
+    for (int q = 0; q < 8; q++) begin
+      reg_write(addr_port_cost(q), 16'(4097 * q + 1));
+      reg_write(addr_port_burst(q), 8'(37 * q + 5));
+    end
+    reg_write(addr_profile(3, 1), 32'h0005A);
+    reg_write(addr_link_depth(9), 32'h0000_00C3);
+    reg_write(addr_flow_profile(9), 32'h0000_000B);
+    reg_read(ADDR_STATUS, value);
+    for (int q = 0; q < 8; q++) begin
+      reg_check(addr_port_cost(q), 16'(4097 * q + 1), 32'hFFFF);
+      reg_check(addr_port_burst(q), 8'(37 * q + 5), 32'hFF);
+    end
+    for (int q = 0; q < 8; q++) begin
+      reg_write(addr_port_cost(q), 0);
+      reg_write(addr_port_burst(q), 0);
+    end
+    reg_write(addr_link_depth(9), 0);
+    reg_write(addr_flow_profile(9), 0);
+
     repeat (12) begin
       link = $urandom_range(num_links - 1);
       value = $urandom;
@@ -1785,6 +1805,8 @@ module htb_tb;
     uncertain_flow = -1;
     check_counters();
 
+    held_once();
+
     // time base write and read
     reg_write(ADDR_TIME, 32'h0123_4000);
     reg_read(ADDR_TIME, value);
@@ -1793,6 +1815,43 @@ module htb_tb;
     repeat (200)
       send(make($urandom_range(7, 9), random_link($urandom_range(7)), 64));
     drain();
+  endtask
+
+  // A stream of one flow to one link offers a descriptor in every slot, and each table write of that flow or
+  // link meets an enqueue read. Each write may hold enq_ready low for one slot only.
+  task automatic held_once();
+    int flow, link, held;
+    bit writing;
+    flow = 33;
+    link = 2 * links_per_port + 11;
+    for (int kind = 0; kind < 3; kind++) begin
+      repeat (40)
+        send(make(flow, link, 64));
+      wait_cycles(12);
+      writing = 1;
+      held = 0;
+      fork
+        begin
+          case (kind)
+            0: reg_write(addr_flow_profile(flow), 0);
+            1: reg_write(addr_link_shape(link), 0);
+            default: reg_write(addr_link_depth(link), 0);
+          endcase
+          writing = 0;
+        end
+        while (writing) begin
+          @(negedge clk);
+          #1;
+          if (cycle % 2 == slot_parity && enq_ready !== 1'b1)
+            held++;
+        end
+      join
+      if (send_queue.size() == 0)
+        fail("the stream ran out before the write ended");
+      if (held > 1)
+        fail($sformatf("enq_ready held low in %0d slots for one write (kind %0d)", held, kind));
+      drain();
+    end
   endtask
 
   // idle times past the wraps of time stamps and empty times
