@@ -1518,10 +1518,74 @@ module htb_tb;
     wait_cycles(30);
     pause_drive = 8'h00;
     drain();
+
+    ready_without_win();
     strict_ports = 0;
 
     shaped_beside_busy();
     check_counters();
+  endtask
+
+  // Each port in turn is let out of pause for one second cycle of a slot, in which it is ready but cannot
+  // win, and then for one first cycle, in which its next link in turn wins. Meanwhile a stream to a shaped
+  // link with a depth limit of 1 keeps that link's bucket word on the read port, so a timer write taken
+  // from the slot without a win would stall the link in turn for over a thousand cycles, and the next win
+  // would pass over it.
+  task automatic ready_without_win();
+    int shaped, stream_flow, rounds;
+    shaped = 7 * links_per_port + 40;
+    stream_flow = 500;
+    reg_write(addr_port_cost(0), 0);
+    reg_write(addr_port_burst(0), 0);
+    reg_write(addr_priority(shaped), 7);
+    set_link(shaped, 16'h1000, 0, 0);
+    reg_write(addr_link_depth(shaped), 1);
+    pause_drive = 8'hFF;
+    wait_cycles(4);
+    for (int l = 0; l < num_links; l++)
+      if (l != shaped)
+        send(make($urandom_range(499), l, 64));
+    wait_sent();
+    wait_cycles(30);
+
+    strict_ports = 8'hFF;
+    for (int q = 0; q < 8; q++) begin
+      rounds = 0;
+      while (waiting_on_port(q, shaped) && rounds < 60) begin
+        while (send_queue.size() < 16)
+          send(make(stream_flow, shaped, 64));
+        open_for_one_cycle(q, 1 - slot_parity);
+        wait_cycles(10);
+        open_for_one_cycle(q, slot_parity);
+        wait_cycles(10);
+        rounds++;
+      end
+    end
+    wait_sent();
+    pause_drive = 8'h00;
+    drain(30000);
+    set_link(shaped, 0, 0, 0);
+    reg_write(addr_link_depth(shaped), 0);
+    reg_write(addr_priority(shaped), 0);
+  endtask
+
+  function automatic bit waiting_on_port(int q, int skip);
+    for (int l = q * links_per_port; l < (q + 1) * links_per_port; l++)
+      if (l != skip && link_order[l].size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // pause of port q low for exactly one cycle of the given parity, driven at the pin with the monitor's copy
+  task automatic open_for_one_cycle(int q, int parity);
+    do
+      @(negedge clk);
+    while ((cycle + 1) % 2 != parity);
+    pause_drive[q] = 1'b0;
+    pause[q] = 1'b0;
+    @(negedge clk);
+    pause_drive[q] = 1'b1;
+    pause[q] = 1'b1;
   endtask
 
   // Half of the links are shaped to wait 1,344 cycles after a 64-byte frame, while unshaped traffic on the
@@ -2308,7 +2372,7 @@ module htb_tb;
         test_admission();
       end
       "priority": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 140000;
         test_priority();
       end
       "backpressure": begin
