@@ -1528,22 +1528,24 @@ module htb_tb;
 
   // Each port in turn is let out of pause for one second cycle of a slot, in which it is ready but cannot
   // win, and then for one first cycle, in which its next link in turn wins. Meanwhile a stream to a shaped
-  // link with a depth limit of 1 keeps that link's bucket word on the read port, so a timer write taken
-  // from the slot without a win would stall the link in turn for over a thousand cycles, and the next win
-  // would pass over it.
+  // link with a depth limit of 1, in the bank of the link in turn, keeps that link's bucket word on the
+  // read port, so a timer write taken from the slot without a win would stall the link in turn for over a
+  // thousand cycles, and the next win would pass over it.
   task automatic ready_without_win();
-    int shaped, stream_flow, rounds;
-    shaped = 7 * links_per_port + 40;
-    stream_flow = 500;
+    int shaped[2], rounds, next;
+    shaped[0] = 4 * links_per_port + 40;
+    shaped[1] = 7 * links_per_port + 40;
     reg_write(addr_port_cost(0), 0);
     reg_write(addr_port_burst(0), 0);
-    reg_write(addr_priority(shaped), 7);
-    set_link(shaped, 16'h1000, 0, 0);
-    reg_write(addr_link_depth(shaped), 1);
+    foreach (shaped[i]) begin
+      reg_write(addr_priority(shaped[i]), 7);
+      set_link(shaped[i], 16'h1000, 0, 0);
+      reg_write(addr_link_depth(shaped[i]), 1);
+    end
     pause_drive = 8'hFF;
     wait_cycles(4);
     for (int l = 0; l < num_links; l++)
-      if (l != shaped)
+      if (l != shaped[0] && l != shaped[1])
         send(make($urandom_range(499), l, 64));
     wait_sent();
     wait_cycles(30);
@@ -1551,29 +1553,42 @@ module htb_tb;
     strict_ports = 8'hFF;
     for (int q = 0; q < 8; q++) begin
       rounds = 0;
-      while (waiting_on_port(q, shaped) && rounds < 60) begin
-        while (send_queue.size() < 16)
-          send(make(stream_flow, shaped, 64));
+      next = next_in_turn(q, shaped);
+      while (next >= 0 && rounds < 60) begin
+        wait_sent();
+        repeat (12)
+          send(make($urandom_range(511, 300), shaped[next / 256], 64));
+        wait_cycles(3);
         open_for_one_cycle(q, 1 - slot_parity);
         wait_cycles(10);
         open_for_one_cycle(q, slot_parity);
         wait_cycles(10);
+        next = next_in_turn(q, shaped);
         rounds++;
       end
     end
     wait_sent();
     pause_drive = 8'h00;
-    drain(30000);
-    set_link(shaped, 0, 0, 0);
-    reg_write(addr_link_depth(shaped), 0);
-    reg_write(addr_priority(shaped), 0);
+    drain();
+    foreach (shaped[i]) begin
+      set_link(shaped[i], 0, 0, 0);
+      reg_write(addr_link_depth(shaped[i]), 0);
+      reg_write(addr_priority(shaped[i]), 0);
+    end
   endtask
 
-  function automatic bit waiting_on_port(int q, int skip);
-    for (int l = q * links_per_port; l < (q + 1) * links_per_port; l++)
-      if (l != skip && link_order[l].size() > 0)
-        return 1;
-    return 0;
+  // the next link of port q after its last winner that holds a descriptor, or -1
+  function automatic int next_in_turn(int q, int skip[2]);
+    int first, last;
+    first = q * links_per_port;
+    last = (port_last_link[q] < 0) ? first - 1 : port_last_link[q];
+    for (int k = 1; k <= links_per_port; k++) begin
+      int x;
+      x = first + (last - first + k) % links_per_port;
+      if (x != skip[0] && x != skip[1] && link_order[x].size() > 0)
+        return x;
+    end
+    return -1;
   endfunction
 
   // pause of port q low for exactly one cycle of the given parity, driven at the pin with the monitor's copy
