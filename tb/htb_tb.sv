@@ -1507,6 +1507,8 @@ module htb_tb;
     end
 
     // every link at one level, so that the turn alone orders each port
+    reg_write(addr_port_cost(0), 0);
+    reg_write(addr_port_burst(0), 0);
     for (int l = 0; l < num_links; l++)
       if (settings.link_priority[l] != 0)
         reg_write(addr_priority(l), 0);
@@ -1516,8 +1518,14 @@ module htb_tb;
       send(make($urandom_range(511), l, 64));
     wait_sent();
     wait_cycles(30);
+    for (int q = 0; q < 8; q++) begin
+      port_gap_from[q] = cycle + 6;
+      port_left[q] = 1;
+    end
+    port_gap_check = 1;
     pause_drive = 8'h00;
     drain();
+    port_gap_check = 0;
 
     ready_without_win();
     strict_ports = 0;
@@ -1664,6 +1672,9 @@ module htb_tb;
   bit [7:0] strict_ports = 0;
   longint   port_last_show[8] = '{default: -1};
   int       port_last_link[8] = '{default: -1};
+  bit       port_gap_check = 0;
+  longint   port_gap_from[8];
+  int       port_left[8];
 
   function automatic void watch(htb_descriptor d, int port, longint show_cycle);
     if (port == watch_port) begin
@@ -1703,6 +1714,15 @@ module htb_tb;
         fail($sformatf("port %0d sent at %0d and %0d, less than 10 cycles apart", port, port_last_show[port],
                        show_cycle));
     end
+
+    // with unshaped ports, a backlogged port wins again once each other port has had its turn
+    if (port_gap_check && port_left[port] > 0 && show_cycle - port_gap_from[port] > 20)
+      fail($sformatf("port %0d sent at %0d, %0d cycles after its turn came with a backlog", port, show_cycle,
+                     show_cycle - port_gap_from[port]));
+    port_gap_from[port] = show_cycle;
+    port_left[port] = 0;
+    for (int l = port * links_per_port; l < (port + 1) * links_per_port; l++)
+      port_left[port] += link_order[l].size();
     port_last_show[port] = show_cycle;
     port_last_link[port] = d.link;
   endfunction
