@@ -1115,6 +1115,8 @@ module htb_tb;
     rel_hold_low = 0;
     drain();
 
+    far_carry();
+
     // mixed traffic on the small buckets
     deq_ready_percent = 80;
     repeat (600) begin
@@ -1128,6 +1130,76 @@ module htb_tb;
   endtask
 
   int short_lengths[] = '{0, 1, 40, 43, 44, 45, 63, 64, 68, 100, 107, 108, 147, 148, 149, 200, 16383};
+
+  // The peak rate of profile 7 is 1 + 1/32 byte per tick, so a refill over an odd number of ticks drops
+  // half of 1/16 byte. Each flow is emptied to 136 bytes, and 31 ticks later one descriptor is taken just
+  // before a tick boundary and one of the same flow four cycles later, just after it, with a descriptor of
+  // another flow between them. Behind a red descriptor the two dropped halves make up 1/16 byte and leave
+  // exactly the 169 bytes that the second one needs. Behind a green or yellow one the half is lost, and
+  // the second one is red by 1/16 byte.
+  task automatic far_carry();
+    int flow[2] = '{120, 121};
+    int ahead_length[2] = '{1518, 44};
+    int behind_length[2] = '{149, 85};
+    htb_descriptor first[2], ahead[2], between[2], behind[2];
+    longint low, high, target[2];
+    int link, phase;
+
+    set_profile(7, 0, 20'h01080, 0, 200);
+    foreach (flow[i])
+      reg_write(addr_flow_profile(flow[i]), 7);
+    drain();
+    wait_cycles(1);
+
+    // the time of a descriptor is the time base 3 cycles after its acceptance
+    low = meters.offset_low();
+    high = meters.offset_high();
+    if (high - low > 1)
+      fail($sformatf("time base offset known only to %0d..%0d", low, high));
+    target[0] = cycle + 2100;
+    forever begin
+      phase = int'((target[0] + 3 + low) % 64);
+      if (target[0] % 2 == slot_parity && phase >= 60 && phase <= 62)
+        break;
+      target[0]++;
+    end
+    target[1] = target[0] + 64;
+
+    link = random_link(3);
+    foreach (flow[i]) begin
+      first[i] = make(flow[i], link, 44);
+      ahead[i] = make(flow[i], link, ahead_length[i]);
+      between[i] = make(122, link, 44);
+      behind[i] = make(flow[i], link, behind_length[i]);
+    end
+
+    foreach (flow[i]) begin
+      wait_cycles(int'(target[i] - 2024 - 1 - cycle));
+      send(first[i]);
+    end
+    foreach (flow[i]) begin
+      wait_cycles(int'(target[i] - 1 - cycle));
+      send(ahead[i]);
+      send(between[i]);
+      send(behind[i]);
+    end
+    drain();
+
+    foreach (flow[i]) begin
+      if (first[i].accept_cycle != target[i] - 2024 || ahead[i].accept_cycle != target[i] ||
+          behind[i].accept_cycle != target[i] + 4)
+        fail($sformatf("flow %0d: descriptors accepted at %0d, %0d and %0d, meant for %0d, %0d and %0d", flow[i],
+                       first[i].accept_cycle, ahead[i].accept_cycle, behind[i].accept_cycle, target[i] - 2024,
+                       target[i], target[i] + 4));
+      if (behind[i].may_red == behind[i].may_pass)
+        fail($sformatf("flow %0d: alignments of the time base disagree on handle %04h", flow[i], behind[i].handle));
+    end
+    if (!ahead[0].dropped || !behind[0].sent || behind[0].color_bit != 1)
+      fail($sformatf("flow %0d: behind a red descriptor %04h was %s, expected yellow", flow[0], behind[0].handle,
+                     behind[0].sent ? "sent green" : "dropped"));
+    if (!ahead[1].sent || !behind[1].dropped)
+      fail($sformatf("flow %0d: behind a yellow descriptor %04h was sent, expected red", flow[1], behind[1].handle));
+  endtask
 
   // The second descriptor of a link is accepted at a sweep of cycles around the first one's win, so that
   // its pointer write lands on either side of the dequeue that empties the link. The win is taken as 4
@@ -1433,9 +1505,159 @@ module htb_tb;
       pause_drive[q] = 1'b0;
       drain();
     end
+
+    // every link at one level, so that the turn alone orders each port
+    reg_write(addr_port_cost(0), 0);
+    reg_write(addr_port_burst(0), 0);
+    for (int l = 0; l < num_links; l++)
+      if (settings.link_priority[l] != 0)
+        reg_write(addr_priority(l), 0);
+    pause_drive = 8'hFF;
+    wait_cycles(4);
+    for (int l = 0; l < num_links; l++)
+      send(make($urandom_range(511), l, 64));
+    wait_sent();
+    wait_cycles(30);
+    for (int q = 0; q < 8; q++) begin
+      port_gap_from[q] = cycle + 6;
+      port_left[q] = 1;
+    end
+    port_gap_check = 1;
+    pause_drive = 8'h00;
+    drain();
+    port_gap_check = 0;
+
+    ready_without_win();
     strict_ports = 0;
+
+    shaped_beside_busy();
     check_counters();
   endtask
+
+  // Each port in turn is let out of pause for one second cycle of a slot, in which it is ready but cannot
+  // win, and then for one first cycle, in which its next link in turn wins. Meanwhile a stream to a shaped
+  // link with a depth limit of 1, in the bank of the link in turn, keeps that link's bucket word on the
+  // read port, so a timer write taken from the slot without a win would stall the link in turn for over a
+  // thousand cycles, and the next win would pass over it.
+  task automatic ready_without_win();
+    int shaped[2], rounds, next;
+    shaped[0] = 4 * links_per_port + 40;
+    shaped[1] = 7 * links_per_port + 40;
+    reg_write(addr_port_cost(0), 0);
+    reg_write(addr_port_burst(0), 0);
+    foreach (shaped[i]) begin
+      reg_write(addr_priority(shaped[i]), 7);
+      set_link(shaped[i], 16'h1000, 0, 0);
+      reg_write(addr_link_depth(shaped[i]), 1);
+    end
+    pause_drive = 8'hFF;
+    wait_cycles(4);
+    for (int l = 0; l < num_links; l++)
+      if (l != shaped[0] && l != shaped[1])
+        send(make($urandom_range(499), l, 64));
+    wait_sent();
+    wait_cycles(30);
+
+    strict_ports = 8'hFF;
+    for (int q = 0; q < 8; q++) begin
+      rounds = 0;
+      next = next_in_turn(q, shaped);
+      while (next >= 0 && rounds < 60) begin
+        wait_sent();
+        repeat (12)
+          send(make($urandom_range(511, 300), shaped[next / 256], 64));
+        wait_cycles(3);
+        open_for_one_cycle(q, 1 - slot_parity);
+        wait_cycles(10);
+        open_for_one_cycle(q, slot_parity);
+        wait_cycles(10);
+        next = next_in_turn(q, shaped);
+        rounds++;
+      end
+    end
+    wait_sent();
+    pause_drive = 8'h00;
+    drain();
+    foreach (shaped[i]) begin
+      set_link(shaped[i], 0, 0, 0);
+      reg_write(addr_link_depth(shaped[i]), 0);
+      reg_write(addr_priority(shaped[i]), 0);
+    end
+  endtask
+
+  // the next link of port q after its last winner that holds a descriptor, or -1
+  function automatic int next_in_turn(int q, int skip[2]);
+    int first, last;
+    first = q * links_per_port;
+    last = (port_last_link[q] < 0) ? first - 1 : port_last_link[q];
+    for (int k = 1; k <= links_per_port; k++) begin
+      int x;
+      x = first + (last - first + k) % links_per_port;
+      if (x != skip[0] && x != skip[1] && link_order[x].size() > 0)
+        return x;
+    end
+    return -1;
+  endfunction
+
+  // pause of port q low for exactly one cycle of the given parity, driven at the pin with the monitor's copy
+  task automatic open_for_one_cycle(int q, int parity);
+    do
+      @(negedge clk);
+    while ((cycle + 1) % 2 != parity);
+    pause_drive[q] = 1'b0;
+    pause[q] = 1'b0;
+    @(negedge clk);
+    pause_drive[q] = 1'b1;
+    pause[q] = 1'b1;
+  endtask
+
+  // Half of the links are shaped to wait 1,344 cycles after a 64-byte frame, while unshaped traffic on the
+  // other half goes on until every shaped link has sent its second frame. The timer writes of the busy
+  // links then land while each shaped link waits. The halves swap for the second round.
+  task automatic shaped_beside_busy();
+    int shaped[$], busy[$];
+    reg_write(addr_port_cost(0), 0);
+    reg_write(addr_port_burst(0), 0);
+    foreach (link_alone[l])
+      link_alone[l] = 0;
+    shaping_check = 1;
+    for (int round = 0; round < 2; round++) begin
+      shaped.delete();
+      busy.delete();
+      for (int l = 0; l < num_links; l++)
+        if (l % 2 == round)
+          shaped.push_back(l);
+        else
+          busy.push_back(l);
+      foreach (shaped[i])
+        set_link(shaped[i], 16'd4096, 0, 0);
+      if (round > 0)
+        foreach (busy[i])
+          set_link(busy[i], 0, 0, 0);
+
+      pause_drive = 8'hFF;
+      wait_cycles(4);
+      foreach (shaped[i])
+        repeat (2)
+          send(make($urandom_range(511), shaped[i], 64));
+      wait_sent();
+      wait_cycles(30);
+      pause_drive = 8'h00;
+      while (holding(shaped)) begin
+        send(make($urandom_range(511), busy[$urandom_range(busy.size() - 1)], 64));
+        wait_cycles(6);
+      end
+      drain();
+    end
+    shaping_check = 0;
+  endtask
+
+  function automatic bit holding(int links[$]);
+    foreach (links[i])
+      if (link_order[links[i]].size() > 0)
+        return 1;
+    return 0;
+  endfunction
 
   // Within each group of eight the last member has a level of its own, and the others change from group to
   // group, so a write that lands on the wrong member or group shows. The second round writes in the other
@@ -1450,6 +1672,9 @@ module htb_tb;
   bit [7:0] strict_ports = 0;
   longint   port_last_show[8] = '{default: -1};
   int       port_last_link[8] = '{default: -1};
+  bit       port_gap_check = 0;
+  longint   port_gap_from[8];
+  int       port_left[8];
 
   function automatic void watch(htb_descriptor d, int port, longint show_cycle);
     if (port == watch_port) begin
@@ -1489,6 +1714,15 @@ module htb_tb;
         fail($sformatf("port %0d sent at %0d and %0d, less than 10 cycles apart", port, port_last_show[port],
                        show_cycle));
     end
+
+    // with unshaped ports, a backlogged port wins again once each other port has had its turn
+    if (port_gap_check && port_left[port] > 0 && show_cycle - port_gap_from[port] > 20)
+      fail($sformatf("port %0d sent at %0d, %0d cycles after its turn came with a backlog", port, show_cycle,
+                     show_cycle - port_gap_from[port]));
+    port_gap_from[port] = show_cycle;
+    port_left[port] = 0;
+    for (int l = port * links_per_port; l < (port + 1) * links_per_port; l++)
+      port_left[port] += link_order[l].size();
     port_last_show[port] = show_cycle;
     port_last_link[port] = d.link;
   endfunction
@@ -1571,6 +1805,27 @@ module htb_tb;
       reg_write(addr_port_cost(q), 0);
       reg_write(addr_port_burst(q), 0);
     end
+
+    // port registers kept through accesses at other addresses
+    for (int q = 0; q < 8; q++) begin
+      reg_write(addr_port_cost(q), 16'(4097 * q + 1));
+      reg_write(addr_port_burst(q), 8'(37 * q + 5));
+    end
+    reg_write(addr_profile(3, 1), 32'h0005A);
+    reg_write(addr_link_depth(9), 32'h0000_00C3);
+    reg_write(addr_flow_profile(9), 32'h0000_000B);
+    reg_read(ADDR_STATUS, value);
+    for (int q = 0; q < 8; q++) begin
+      reg_check(addr_port_cost(q), 16'(4097 * q + 1), 32'hFFFF);
+      reg_check(addr_port_burst(q), 8'(37 * q + 5), 32'hFF);
+    end
+    for (int q = 0; q < 8; q++) begin
+      reg_write(addr_port_cost(q), 0);
+      reg_write(addr_port_burst(q), 0);
+    end
+    reg_write(addr_link_depth(9), 0);
+    reg_write(addr_flow_profile(9), 0);
+
     repeat (12) begin
       link = $urandom_range(num_links - 1);
       value = $urandom;
@@ -1649,6 +1904,8 @@ module htb_tb;
     uncertain_flow = -1;
     check_counters();
 
+    held_once();
+
     // time base write and read
     reg_write(ADDR_TIME, 32'h0123_4000);
     reg_read(ADDR_TIME, value);
@@ -1657,6 +1914,43 @@ module htb_tb;
     repeat (200)
       send(make($urandom_range(7, 9), random_link($urandom_range(7)), 64));
     drain();
+  endtask
+
+  // A stream of one flow to one link offers a descriptor in every slot, and each table write of that flow or
+  // link meets an enqueue read. Each write may hold enq_ready low for one slot only.
+  task automatic held_once();
+    int flow, link, held;
+    bit writing;
+    flow = 33;
+    link = 2 * links_per_port + 11;
+    for (int kind = 0; kind < 3; kind++) begin
+      repeat (40)
+        send(make(flow, link, 64));
+      wait_cycles(12);
+      writing = 1;
+      held = 0;
+      fork
+        begin
+          case (kind)
+            0: reg_write(addr_flow_profile(flow), 0);
+            1: reg_write(addr_link_shape(link), 0);
+            default: reg_write(addr_link_depth(link), 0);
+          endcase
+          writing = 0;
+        end
+        while (writing) begin
+          @(negedge clk);
+          #1;
+          if (cycle % 2 == slot_parity && enq_ready !== 1'b1)
+            held++;
+        end
+      join
+      if (send_queue.size() == 0)
+        fail("the stream ran out before the write ended");
+      if (held > 1)
+        fail($sformatf("enq_ready held low in %0d slots for one write (kind %0d)", held, kind));
+      drain();
+    end
   endtask
 
   // idle times past the wraps of time stamps and empty times
@@ -1762,17 +2056,23 @@ module htb_tb;
 
     every_flow_epoch(link);
     every_link_epoch();
-    for (int group = 0; group < 3; group++)
-      link_debt_epoch(group);
+    for (int group = 0; group < 3; group++) begin
+      link_debt_epoch(group, 2'd1);
+      link_debt_epoch(group, 2'd2);
+    end
     check_counters();
   endtask
 
   // Every flow is drained just before a flow epoch boundary. Right after it each flow must still be empty,
-  // and two epochs later each must be full again.
+  // and two epochs later each must be full again. The peak rate refills 1/256 byte per tick, which only an
+  // elapsed time taken from a wrong tag can turn into a full bucket. The epoch before the boundary is even,
+  // so a tag stored with its low bit set is a whole epoch off.
   task automatic every_flow_epoch(int shaped_link);
     bit [31:0] boundary;
-    set_profile(0, 0, 0, 16'd100, 16'd100);
+    set_profile(0, 0, 20'h00010, 16'd100, 16'd100);
     boundary = (((now_estimate() + 32'h0001_0000) >> 22) + 1) << 22;
+    if (!boundary[22])
+      boundary += 32'h0040_0000;
     jump_to(boundary - 1600);
     for (int round = 0; round < 3; round++) begin
       for (int f = 0; f < 512; f++)
@@ -1819,13 +2119,12 @@ module htb_tb;
 
   // A third of the links send three descriptors each. The second leaves in debt, and a link epoch boundary
   // falls between the first and the second, so the debt must carry into the new epoch and hold back the
-  // third. The boundary is one where TIME[20:19] goes from 0 to 1 or from 1 to 2.
-  task automatic link_debt_epoch(int group);
+  // third. The boundary is one where TIME[20:19] becomes epoch, 1 or 2.
+  task automatic link_debt_epoch(int group, bit [1:0] epoch);
     bit [31:0] boundary;
-    longint    start;
     boundary = (((now_estimate() + 32'h0010_0000) >> 19) + 1) << 19;
-    if (boundary[20:19] == 2'd3 || boundary[20:19] == 2'd0)
-      boundary = ((boundary >> 21) << 21) + 32'h0008_0000 + ((boundary[20:19] == 2'd3) ? 32'h0020_0000 : 32'h0);
+    while (boundary[20:19] != epoch)
+      boundary += 32'h0008_0000;
     jump_to(boundary - 1300);
     pause_drive = 8'hFF;
     for (int l = group; l < num_links; l += 3)
@@ -2108,7 +2407,7 @@ module htb_tb;
         test_admission();
       end
       "priority": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 140000;
         test_priority();
       end
       "backpressure": begin
