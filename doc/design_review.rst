@@ -156,6 +156,107 @@ numbered as in the run table.
        again.
      - ``test=priority``
 
+Closure findings
+----------------
+
+The signed-off layout of run 10 and its documents were read once more
+against the specification's limits, and four findings (C1 to C4) came out.
+Layout runs and records are those of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The macro input pins were held only to the block's 1.5 ns slew limit,
+       while the macro's view has tables up to 0.04 ns. Run 10 had 1.092 ns
+       at a ``din0`` pin at ss_100C_1v60.
+     - moderate
+     - Every macro input pin but the clocks is held to the view's default
+       limit of 0.5 ns in the run-time copy of the view, and repair meets
+       it. Run 12 has 0.356 ns at worst.
+     - ``make check-macro-slew``, run 12; sign-off check ``electrical``,
+       record 08
+   * - C2
+     - No record showed which paths limit the clock, or how much slower the
+       macro could be before its paths fail.
+     - minor
+     - ``make paths`` lists the five worst setup paths at ss_100C_1v60 and
+       hold paths at ff_n40C_1v95 with their kind, and the worst paths
+       through a macro, on sign-off's parasitics.
+     - record 08
+   * - C3
+     - Three mutants of the second draw (``--seed 2``) survived: every link
+       taking the timer write of link 369, the capture of the configuration
+       command registers inverted, and the meter's far-forwarding register
+       of the refill fraction never loaded (the hazard of R1).
+     - moderate
+     - The priority run shapes half the links beside busy unshaped links,
+       and the meter run puts a descriptor four cycles behind one of its own
+       flow exactly on the edge of red. The inverted capture changes nothing
+       at the ports and survives, because the crossing registers are stable
+       a core cycle before the request edge and the core reads them only in
+       the two cycles after it.
+     - ``test=priority`` (``shaped_beside_busy``), ``test=meter``
+       (``far_carry``), second draw 30 of 30 and 19 of 20
+   * - C4
+     - The specification gave 54.9% starting utilization and the README
+       54.7%, and the integration notes about 3.9 ns of insertion delay
+       where record 07 has 3.608 ns.
+     - minor
+     - 54.9% is the first synthesis and 54.7% the frozen RTL, and both
+       documents now say which. The insertion delay comes from the
+       hand-off step's own report and names its run.
+     - runs 1 and 12, ``make handoff``
+
+A third draw (``--seed 3``) was run once as a probe and first caught 24 of
+30 and 15 of 20 mutants. The cases below were added for its survivors, and it
+now catches 28 of 30 and 20 of 20. The two left change nothing at the ports:
+the acknowledge and the ready flag reach the slave through equal two-flop
+paths and a core reset clears both, so ``hreadyout``'s arm for an
+acknowledge without ready is never taken, and a link is in flight for 7
+cycles while its port is held out for 10, so the in-flight flag never decides
+a win. Neither was proved equivalent by a tool. The draw that sign-off judges
+catches 30 of 30 and 20 of 20 with the new cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 30 18
+
+   * - ID
+     - Case that no run showed
+     - Added case
+     - Covered by
+   * - P1
+     - A wrong winner offset or key bit in a port's search, because every
+       backlog had links of different levels inside a group of four.
+     - a backlog with every link at one level, in strict turn order, each
+       port's wait for its turn bounded to 20 cycles
+     - ``test=priority``
+   * - P2
+     - A wrong link or flow age tag, because debt crossed only one kind of
+       link epoch boundary, and the flow epoch case had no refill.
+     - debt into link epochs 1 and 2 for every link, and a flow refill of
+       1/256 byte per tick from an even epoch
+     - ``test=wrap``
+   * - P3
+     - A timer written in a slot without a win, since no port was ever
+       ready in a cycle in which it cannot win.
+     - each port let out of pause for one such cycle, with a shaped link of
+       the same bank on the read port
+     - ``test=priority`` (``ready_without_win``)
+   * - P4
+     - A table write held ``enq_ready`` low for two slots, or a port register
+       loaded by other accesses.
+     - held slots counted for each write, port registers read back after
+       other accesses
+     - ``test=config`` (``held_once``)
+
 Model counterexamples
 ---------------------
 
