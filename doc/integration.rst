@@ -65,7 +65,8 @@ exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
 
 The insertion delay below is measured from each clock pin to every sink of
-the final layout of run 12, with its extracted parasitics. The delay of a
+the final layout of runs 12 and 14 (Release 1.0), with its extracted
+parasitics. The delay of a
 sink is the midpoint of its early and late arrival, which takes out the 5%
 derates. It is the same in both modes. ``make handoff`` writes these figures
 to ``htb_clock_latency.rpt``.
@@ -141,7 +142,7 @@ met5 straps, where the chip's met5 straps must land. They run east to west
 from x = 10.12 um to 3,250.82 um and are 1.6 um wide. The straps of each net
 repeat every 54.4 um, and each ``vssd1`` strap lies 27.2 um above a
 ``vccd1`` strap. The positions below are the strap centres in the block's
-coordinates, as the abstract gives them.
+coordinates, as the abstract of Release 1.0 (run 14) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +168,10 @@ Under them are met4 straps at 55.2 um and the met1 rails. Each macro's met4
 ring is tied to the met5 straps that cross it.
 
 The block holds its own static IR drop within 3% of each rail, taking each
-macro at 4 mW. In the chip the drop of the chip's grid down to the block's
-straps adds to this, so the chip must share the 3% between the levels.
+macro at 4 mW, and the release sign-off measured 0.06% (1.09 mV) on each
+rail with the straps fed at their pins (record 09). In the chip the drop of
+the chip's grid down to the block's straps adds to this, so the chip must
+share the 3% between the levels.
 
 Timing at the ports
 -------------------
@@ -210,7 +213,8 @@ Port registers are clocked from the same tree as the core, so the skew at the
 pins is within the tree's own skew. The drive assumed at every input is a
 ``sky130_fd_sc_hd__buf_4`` and the load at every output 10 fF.
 
-The table below gives the port timing of the hand-off views of run 12, as
+The table below gives the port timing of the hand-off views of runs 12 and
+14, as
 ``make handoff-check`` reads them back. Each view is read alone into a
 wrapper netlist with the mode's clocks at its ports. The budgets are set as
 external delays from a virtual clock at the mean register delay of the clock
@@ -517,7 +521,8 @@ whole block and leaves met5 open, but for the supply pins.
      - routed netlist after the ECO, with scan chains
      - ``htb.v``
    * - SPEF
-     - extracted parasitics at the slow and fast corners
+     - parasitics that the flow extracts at the slow and fast corners
+       (the kit's maximum and minimum rules)
      - ``htb_slow.spef``, ``htb_fast.spef``
    * - SDC
      - the constraints of each mode as the timer resolves them
@@ -533,7 +538,8 @@ whole block and leaves met5 open, but for the supply pins.
        abstract before its obstructions are trimmed
      - ``logs/``
 
-``make handoff-check`` adds ``views.rpt``, the table of the previous section,
+``make handoff-check`` adds ``views.rpt``, the table of the section on
+timing at the ports,
 and the wrapper netlists and logs of its sessions in ``logs/``. It fails on a
 missing view, a port group without ports, a missing arc or a broken budget.
 ``VIEWS`` names another folder of views. The check was seen to fail on a
@@ -542,5 +548,5 @@ copy in ``build/handoff-bad``, in which one view lacked the setup arc of
 
 The views are built from the block's own checkout with the installed tools,
 and the tools that run each step are listed in the document Tools, kept
-with the tool-specific files. Figures
-that rest on the macros' typical-only timing model are estimates.
+with the tool-specific files. Figures that rest on the macros' typical-only
+timing model are estimates.

@@ -23,6 +23,7 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 11    07      sign-off         sign-off, whole   +0.355     0         +0.117     0         0     87,088  57%
 12    08      GDS              sign-off          +0.456     0         +0.118     2         0     92,556  58%
 13    08      sign-off         sign-off, whole   +0.456     0         +0.118     2         0     92,556  58%
+14    09      sign-off         release sign-off  +0.456     0         +0.118     2         0     92,556  58%
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -32,4 +33,5 @@ Runs 9 and 10 start from synthesis of the RTL with the plan's macro names. Run 1
 sign-off of run 10's layout, in which the kit's DRC and LVS were also clean. Run 12 holds every macro
 input pin to 0.5 ns of slew, which moved the placement, and its slack was
 taken from sign-off's timing checks alone. Run 13 rebuilt run 12 from a clean
-clone, byte for byte, and is its whole sign-off.
+clone, byte for byte, and is its whole sign-off. Run 14 is the release sign-off
+of Release 1.0 from a clean clone, with the same layout.
