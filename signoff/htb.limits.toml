@@ -79,3 +79,13 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 6650000
+
+# power and area recovery for the second release, against the first release's 209.5 mW
+# and 1,034,760 um2 of cells: 5% and 3.4% less, on the same workload, outline and macros
+[[goal]]
+figure = "power_mw"
+max = 199
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1000000
