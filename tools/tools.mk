@@ -19,4 +19,8 @@ endef
 # near the mean arrival that port budgets count from.
 export CTS_ARGS = -max_skew 0.2
 
+# Repair after the tree changes only the cells of failing paths. Without this the layout tool
+# sizes every cell again at each repair, whether its path meets or not.
+export REPAIR_ARGS = -few_cells
+
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) -version; $(EQUIVALENCE) --version
