@@ -17,7 +17,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 RTL ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
-LOAD = flow/load.tcl
+LOAD = flow/load.tcl flow/wire_rc.tcl
 
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
@@ -70,7 +70,7 @@ INPUT_4_scan_stitch = $(FLOW_DIR)/3_global_place.odb
 INPUT_5_detail_place = $(FLOW_DIR)/4_scan_stitch.odb
 INPUT_6_cts = $(FLOW_DIR)/5_detail_place.odb tools/tools.mk
 INPUT_7_cts_repair = $(FLOW_DIR)/6_cts.odb
-INPUT_8_global_route = $(FLOW_DIR)/7_cts_repair.odb
+INPUT_8_global_route = $(FLOW_DIR)/7_cts_repair.odb flow/routing_layers.tcl
 INPUT_9_detail_route = $(FLOW_DIR)/8_global_route.odb
 INPUT_10_fill = $(FLOW_DIR)/9_detail_route.odb
 INPUT_11_eco = $(FLOW_DIR)/10_fill.odb
@@ -105,6 +105,26 @@ timing: $(FLOW_DIR)/reports/timing.rpt
 $(FLOW_DIR)/reports/timing.rpt: $(STAMPS)/timing.sum
 	mkdir -p $(FLOW_DIR)/reports
 	$(call layout,flow/report_timing.tcl) 2>&1 | tee $(FLOW_DIR)/logs/timing.log | grep "^cells"
+
+# figures of each stage, and the placement estimate against global routes on the same endpoints
+.PHONY: stages stage-figures estimate-gap
+stages: $(FLOW_DIR)/11_eco.odb
+	cat $(addprefix $(FLOW_DIR)/reports/,$(addsuffix .stage,5_detail_place 7_cts_repair 8_global_route 11_eco))
+
+# the same figures read again from the saved databases of any build, FIGURES_FLOW naming its flow folder
+FIGURES_FLOW ?= $(FLOW_DIR)
+stage-figures:
+	mkdir -p $(FIGURES_FLOW)/reports/figures
+	for stage in 5_detail_place 6_cts 7_cts_repair 8_global_route 9_detail_route 11_eco; do \
+	  FLOW_DIR=$(FIGURES_FLOW) CHECK_DIR=$(FIGURES_FLOW)/reports/figures CHECK_ODB=$(FIGURES_FLOW)/$$stage.odb \
+	    $(call layout,scripts/stage_figures.tcl) > $(FIGURES_FLOW)/reports/figures/$$stage.log 2>&1 \
+	    || { tail -3 $(FIGURES_FLOW)/reports/figures/$$stage.log; exit 1; }; \
+	done
+	cat $(FIGURES_FLOW)/reports/figures/reports/*.stage
+
+estimate-gap: $(FLOW_DIR)/7_cts_repair.odb scripts/estimate_gap.tcl flow/routing_layers.tcl
+	CHECK_DIR=$(FLOW_DIR)/reports CHECK_ODB=$(FLOW_DIR)/7_cts_repair.odb \
+	  $(call layout,scripts/estimate_gap.tcl) 2>&1 | tee $(FLOW_DIR)/logs/estimate_gap.log | grep -E "^(estimate|gap|Error)"
 
 # layout pictures
 picture: $(FLOW_DIR)/5_detail_place.png $(FLOW_DIR)/final.png

@@ -7,10 +7,26 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# setup before the tree
+# The clocks are still ideal here, so the repair is charged with what the tree will cost, as read
+# on the release layout. The worst paths lost 0.31 ns on average to skew and clock-path variation
+# beyond the uncertainty, and clock gates took their clock 0.48 to 0.66 ns ahead of their
+# registers. These settings hold for this stage only, since the next one reads the constraints
+# afresh.
+set_clock_uncertainty -setup [expr {0.289 + 0.30}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.6 + 0.10}] [get_clocks hclk]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
+    set_clock_latency -0.6 [get_pins [get_full_name $gate]/CLK]
+}
+repair_timing -setup -setup_margin 0.0
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+estimate_parasitics -placement
+report_stage placement
 
 write_db $::env(FLOW_DIR)/5_detail_place.odb
 write_def $::env(FLOW_DIR)/5_detail_place.def

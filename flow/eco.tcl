@@ -14,6 +14,7 @@ proc extract {} {
 }
 extract
 report_scenes
+report_stage "extracted, routed"
 
 # cells as routed
 set before {}
@@ -29,7 +30,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_scan_enable
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.02 {*}$::env(REPAIR_ARGS)
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -58,6 +59,7 @@ check_placement -verbose
 
 extract
 report_scenes
+report_stage extracted
 
 write_db $::env(FLOW_DIR)/11_eco.odb
 write_db $::env(FLOW_DIR)/final.odb

@@ -25,6 +25,7 @@ foreach mode {func shift} {
 set_mode func
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set block [ord::get_db_block]
 
 proc report_scenes {} {
@@ -48,4 +49,28 @@ proc repair_scan_enable {} {
     set_case_analysis 1 [get_ports scan_en]
     set_mode func
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# one line of figures at the end of a stage, for the table of stages in the run records
+proc report_stage {estimate} {
+    set cells 0
+    set area 0.0
+    set dbu [$::block getDbUnitsPerMicron]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match *tapvpwrvgnd* [$master getName]]} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set failing [llength [find_timing_paths -path_delay max -scene func_slow -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]]
+    set line [format "stage %s (%s): setup WNS %.3f ns, TNS %.3f ns, %d failing endpoints; hold WNS %.3f ns; %d cells, %.0f um2" \
+        [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : $::previous}] $estimate [worst_slack -max -scene func_slow] [total_negative_slack -max -scene func_slow] \
+        $failing [worst_slack -min -scene func_fast] $cells $area]
+    puts $line
+    file mkdir $::env(FLOW_DIR)/reports
+    set channel [open $::env(FLOW_DIR)/reports/[lindex $line 1].stage [expr {[info exists ::stage_reported] ? "a" : "w"}]]
+    set ::stage_reported 1
+    puts $channel $line
+    close $channel
 }
