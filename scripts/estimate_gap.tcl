@@ -4,45 +4,46 @@ scan $previous %d stage
 set clock_tree_built [expr {$stage >= 6}]
 source flow/load.tcl
 
-proc endpoint_slacks {limit} {
-    set slacks {}
+# endpoints under the limit, by name, with their pins
+proc endpoints {limit} {
+    set pins {}
     foreach path_end [find_timing_paths -path_delay max -scene func_slow -group_path_count 5000 \
             -endpoint_path_count 1 -slack_max $limit] {
-        dict set slacks [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+        set pin [get_property $path_end endpoint]
+        dict set pins [get_full_name $pin] $pin
     }
-    return $slacks
+    return $pins
 }
 
-proc pin_slacks {names} {
+proc pin_slacks {pins} {
     set slacks {}
-    foreach name $names {
-        dict set slacks $name [get_property [get_pins $name] slack_max]
+    dict for {name pin} $pins {
+        dict set slacks $name [get_property $pin slack_max]
     }
     return $slacks
 }
 
 set limit 1.0
 estimate_parasitics -placement
-set placed [endpoint_slacks $limit]
+set pins [endpoints $limit]
 set placed_wns [worst_slack -max -scene func_slow]
 set placed_tns [total_negative_slack -max -scene func_slow]
 
 source flow/routing_layers.tcl
 global_route -congestion_report_file $::env(CHECK_DIR)/congestion_gap.rpt
 estimate_parasitics -global_routing
-set routed [endpoint_slacks $limit]
+set pins [dict merge $pins [endpoints $limit]]
 set routed_wns [worst_slack -max -scene func_slow]
 set routed_tns [total_negative_slack -max -scene func_slow]
 
-set names [lsort -unique [concat [dict keys $placed] [dict keys $routed]]]
-set routed [pin_slacks $names]
+set routed [pin_slacks $pins]
 estimate_parasitics -placement
-set placed [pin_slacks $names]
+set placed [pin_slacks $pins]
 
 set gaps {}
 set out [open $::env(CHECK_DIR)/estimate_gap.tsv w]
 puts $out "endpoint\tplacement_ns\tglobal_route_ns\tgap_ns"
-foreach name $names {
+foreach name [lsort [dict keys $pins]] {
     set gap [expr {[dict get $placed $name] - [dict get $routed $name]}]
     lappend gaps $gap
     puts $out [format "%s\t%.3f\t%.3f\t%.3f" $name [dict get $placed $name] [dict get $routed $name] $gap]
