@@ -7,6 +7,12 @@ set sram sky130_sram_1kbyte_1rw1r_32x256_8
 read_db $::env(FLOW_DIR)/11_eco.odb
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library.lib
 read_liberty $::env(KIT_DIR)/lib/${sram}_TT_1p8V_25C.lib
+
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick while they are read, so the parasitics must be in before them. Read after
+# the constraints alone, they let a gated register 18 ps early at the fast corner stand for the
+# mean. The second read takes in the port loads of the constraints.
+read_spef $spef
 set clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
