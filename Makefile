@@ -120,31 +120,46 @@ check-floorplan: $(FLOW_DIR)/5_detail_place.odb
 early: $(FLOW_DIR)/5_detail_place.odb
 	signoff run signoff/htb.toml --early $(FLOW_DIR)/5_detail_place.def
 
-# hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing view for each mode and corner
+# hand-off views: GDS, abstract, netlist, sign-off's parasitics, constraints and a timing view
+# for each mode and corner, all of the final layout
 HANDOFF_DIR = $(BUILD)/handoff
 MODES = func shift
 CORNERS = slow fast
+SIGNOFF_OUT ?= $(BUILD)/signoff/htb
+PARASITICS = $(SIGNOFF_OUT)/parasitics
+SIGNOFF_SPEF = $(PARASITICS)/ss_100C_1v60.spef $(PARASITICS)/ff_n40C_1v95.spef
+
+# sign-off's parasitics alone, where no sign-off run has written them
+$(SIGNOFF_SPEF) &: | $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds
+	$(PIN) signoff run signoff/htb.toml --only parasitics -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
+
 handoff: $(HANDOFF_DIR)/done
-$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SPEF)
+	@recorded=$$(grep -so '"[^"]*final\.def": *"[0-9a-f]*"' $(SIGNOFF_OUT)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
+	  test -n "$$recorded" -a "$$recorded" = "$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64)" \
+	  || { echo "no sign-off run of $(FLOW_DIR)/final.def in $(SIGNOFF_OUT): run make signoff, or remove $(SIGNOFF_OUT)"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 	  log=$(HANDOFF_DIR)/logs/$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl) > $$log 2>&1 \
+	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) PARASITICS=$(PARASITICS) $(call layout,flow/handoff.tcl) > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
 	done; done
-	for corner in $(CORNERS); do cp $(FLOW_DIR)/11_eco_$$corner.spef $(HANDOFF_DIR)/htb_$$corner.spef; done
+	for spef in $(SIGNOFF_SPEF); do cp $$spef $(HANDOFF_DIR)/htb_$$(basename $$spef); done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/htb.gds
 	cat $(HANDOFF_DIR)/htb_clock_latency.rpt
 	ls $(HANDOFF_DIR)/htb* > $@
 
 # each timing view read back against the port budgets; VIEWS names another folder of views
+# The mean clock latency of the link registers, from the clock pin, must stay within 50 ps of
+# the figure that the integration notes give the chip (Release 1.0's layout, run 14).
 VIEWS ?= $(HANDOFF_DIR)
+LINK_LATENCY ?= ss_100C_1v60=3.844 ff_n40C_1v95=1.475
 handoff-check: $(HANDOFF_DIR)/done scripts/read_views.tcl
-	rm -f $(VIEWS)/views.rpt && mkdir -p $(VIEWS)/logs
+	rm -f $(VIEWS)/views.rpt $(VIEWS)/logs/ports_*.tsv && mkdir -p $(VIEWS)/logs
 	failed=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 	  log=$(VIEWS)/logs/read_$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) $(call layout,scripts/read_views.tcl) > $$log 2>&1 \
+	  MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) LINK_LATENCY="$(LINK_LATENCY)" $(call layout,scripts/read_views.tcl) > $$log 2>&1 \
 	    || { failed=1; grep -q '^FAIL' $$log || tail -5 $$log; }; \
 	done; done; \
 	cat $(VIEWS)/views.rpt 2> /dev/null || true; \
@@ -161,7 +176,6 @@ check-macro-slew: $(FLOW_DIR)/11_eco.odb
 	  | grep -E "^(class|addr|din|wmask|csb|web|Error)"
 
 # worst paths of each corner, timed with the parasitics of a sign-off run
-SIGNOFF_OUT ?= $(BUILD)/signoff/htb
 PATHS_DIR = $(BUILD)/paths
 paths: $(FLOW_DIR)/11_eco.odb
 	mkdir -p $(PATHS_DIR)
@@ -174,10 +188,12 @@ paths: $(FLOW_DIR)/11_eco.odb
 	  cat $(PATHS_DIR)/worst_$${corner%%:*}.rpt; \
 	done
 
-# everything from a clean checkout, then the sign-off command and the project's own checks
+# everything from a clean checkout and the project's own checks, then the sign-off command and
+# the hand-off views, which take its parasitics
 SIGNOFF_ARGS ?=
-signoff: gds picture handoff handoff-check own-checks check-withdrawn check-macro-slew
+signoff: gds picture own-checks check-withdrawn check-macro-slew
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory handoff-check
 
 versions:
 	$(TOOL_VERSIONS)

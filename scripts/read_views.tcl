@@ -76,12 +76,14 @@ link_design htb_wrapper
 # External delays count from the mean arrival of the block's registers, as the budgets do, so
 # each budget has a virtual clock delayed by that mean. The clocks at the ports are propagated,
 # because with ideal clocks the timer moves the block's clock pin early by the view's insertion
-# delay, and that delay would then count twice.
+# delay, and that delay would then count twice. The clock pins are driven as the constraints
+# drive them, and the mean counts from the pin.
 set clocks [dict get {
     func {clk {9.615 0.289} hclk {20.0 0.6}}
     shift {clk {40.0 1.2} hclk {40.0 1.2}}
 } $mode]
 set latencies {}
+set link_latency ""
 if {[file exists $views/htb_clock_latency.rpt]} {
     set source [open $views/htb_clock_latency.rpt]
     foreach line [split [read $source] \n] {
@@ -89,8 +91,20 @@ if {[file exists $views/htb_clock_latency.rpt]} {
         if {$row_mode eq $mode && $row_library eq $library && $sinks eq "registers"} {
             dict set latencies $clock $mean
         }
+        if {$row_mode eq $mode && $row_library eq $library && $clock eq "clk" && $sinks eq "links"} {
+            set link_latency $mean
+        }
     }
     close $source
+}
+
+# insertion delay at the link registers against the figure that the integration notes give
+set recorded [dict create {*}[string map {= " "} $::env(LINK_LATENCY)]]
+if {![string is double -strict $link_latency] || ![dict exists $recorded $library]} {
+    fail "no latency of the link registers in $views/htb_clock_latency.rpt, or none recorded for $library"
+} elseif {abs($link_latency - [dict get $recorded $library]) > 0.05} {
+    fail [format "the link registers' mean latency %.3f ns is %+.3f ns off the recorded %.3f ns" \
+        $link_latency [expr {$link_latency - [dict get $recorded $library]}] [dict get $recorded $library]]
 }
 dict for {clock timing} $clocks {
     lassign $timing period uncertainty
@@ -100,6 +114,7 @@ dict for {clock timing} $clocks {
     }
     create_clock -name $clock -period $period [get_ports $clock]
     set_propagated_clock [get_clocks $clock]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports $clock]
     create_clock -name ${clock}_outside -period $period
     set_clock_uncertainty -setup $uncertainty [get_clocks [list $clock ${clock}_outside]]
     set_clock_uncertainty -hold 0.05 [get_clocks [list $clock ${clock}_outside]]
@@ -140,6 +155,11 @@ close $toml
 set arcs {}
 foreach arc_set [$cell timing_arc_sets] {
     dict set arcs [[$arc_set to] name] [[$arc_set from] name] [$arc_set role] 1
+}
+
+# The core reset only clears its synchronizers, so the view must not time it against a clock.
+if {[dict exists $arcs rst_n]} {
+    fail "rst_n has arcs ([join [dict keys [dict get $arcs rst_n]] {, }])"
 }
 
 # external delays, with the drive and load that the budgets assume
@@ -200,17 +220,22 @@ foreach group $timed {
 }
 
 # slacks
-# The view's checks hold the block's own derates, but its delay arcs hold none. Slacks are taken
-# with the constraints' 5% derates, and the outside clocks get them on their latency too, as the
-# reference register does in the block's own timing.
+# Every arc of the view holds the block's own derates, so the view takes none here. The drivers
+# at the ports and the outside clocks get the constraints' 5%, as the driver of the clock pin
+# and the reference register do in the block's own timing.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 1.0 [get_cells u_htb]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_htb]
 dict for {clock mean} $latencies {
-    set_clock_latency -min [expr {0.95 * $mean}] [get_clocks ${clock}_outside]
-    set_clock_latency -max [expr {1.05 * $mean}] [get_clocks ${clock}_outside]
+    set pin [get_pins u_htb/$clock]
+    set start [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set_clock_latency -min [expr {0.95 * ($start + $mean)}] [get_clocks ${clock}_outside]
+    set_clock_latency -max [expr {1.05 * ($start + $mean)}] [get_clocks ${clock}_outside]
 }
 
 set rows {}
+set ports [open $views/logs/ports_$name.tsv w]
 foreach group $timed {
     lassign $group label direction clock budget checked
     set worst {}
@@ -218,6 +243,7 @@ foreach group $timed {
         foreach side {max min} {
             if {![dict exists $figures $port $side]} continue
             set slack [sta::time_sta_ui [[port_end $port $direction $clock $side] slack]]
+            puts $ports [join [list $label $direction $port $side [format %.4f $slack]] \t]
             if {$slack < 0} {
                 fail [format "%s misses its budget by %.3f ns (%s)" $port [expr {-$slack}] [dict get {max setup min hold} $side]]
             }
@@ -233,4 +259,5 @@ foreach group $timed {
         $label $mode $library $clock [llength $checked] \
         {*}[lmap figure $columns { if {$figure eq "-"} { set figure } else { format %.3f $figure } }] $budget {*}$slacks]
 }
+close $ports
 finish $rows
