@@ -22,7 +22,7 @@ LOAD = flow/load.tcl
 export SYNTH_DIR KIT_DIR FLOW_DIR PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
 .PHONY: all setup synth floorplan place cts route final gds timing picture check-floorplan early clean versions FORCE \
-	handoff handoff-check check-withdrawn signoff check-macro-slew paths
+	handoff handoff-check handoff-compare check-withdrawn signoff check-macro-slew paths
 all: timing gds picture
 
 # A stage reruns when the content of its inputs changes. Each sum file is rewritten only then,
@@ -165,6 +165,21 @@ handoff-check: $(HANDOFF_DIR)/done scripts/read_views.tcl
 	cat $(VIEWS)/views.rpt 2> /dev/null || true; \
 	if [ $$failed = 1 ]; then echo "handoff-check: FAILED, logs in $(VIEWS)/logs"; exit 1; fi
 
+# the port slacks read through each view against the block's own timing of the same ports, on
+# sign-off's parasitics; a view may read at most COMPARE_TOLERANCE ns more slack than the block has
+COMPARE_TOLERANCE ?= 0.010
+handoff-compare: handoff-check scripts/flat_ports.tcl
+	rm -f $(VIEWS)/compare.rpt
+	failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  log=$(VIEWS)/logs/flat_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) PARASITICS=$(PARASITICS) TOLERANCE=$(COMPARE_TOLERANCE) \
+	    $(call layout,scripts/flat_ports.tcl) > $$log 2>&1 \
+	    || { failed=1; grep -q '^FAIL' $$log || tail -5 $$log; }; \
+	done; done; \
+	cat $(VIEWS)/compare.rpt 2> /dev/null || true; \
+	if [ $$failed = 1 ]; then echo "handoff-compare: FAILED, logs in $(VIEWS)/logs"; exit 1; fi
+
 # the withdrawn macro must appear in no view that the flow reads or writes
 check-withdrawn: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(SYNTH_DIR)/htb.v $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def \
@@ -193,7 +208,7 @@ paths: $(FLOW_DIR)/11_eco.odb
 SIGNOFF_ARGS ?=
 signoff: gds picture own-checks check-withdrawn check-macro-slew
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory handoff-compare
 
 versions:
 	$(TOOL_VERSIONS)

@@ -136,6 +136,11 @@ set groups [dict get {
         {"scan_out[8]" output hclk 8.0 {^scan_out\[8\]$}}
     }
     shift {
+        {"enq_*, rel_*, deq_* in" input clk 8.0 {^(enq|rel|deq)_}}
+        {"enq_*, rel_*, deq_* out" output clk 8.0 {^(enq|rel|deq)_}}
+        {"pause[*] in" input clk 8.0 {^pause\[}}
+        {"AHB-Lite in" input hclk 8.0 {^(hsel|haddr|htrans|hwrite|hsize|hwdata|hready)(\[|$)}}
+        {"AHB-Lite out" output hclk 8.0 {^(hreadyout|hresp|hrdata)(\[|$)}}
         {"scan_in[0-7]" input clk 8.0 {^scan_in\[[0-7]\]$}}
         {"scan_out[0-7]" output clk 8.0 {^scan_out\[[0-7]\]$}}
         {"scan_in[8]" input hclk 8.0 {^scan_in\[8\]$}}
