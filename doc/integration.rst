@@ -64,12 +64,15 @@ each direction with a maximum delay of one ``clk`` period, so no chip-level
 exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
 
-The insertion delay below is measured from each clock pin to every sink of
-the final layout of runs 12 and 14 (Release 1.0), with its extracted
-parasitics. The delay of a
-sink is the midpoint of its early and late arrival, which takes out the 5%
-derates. It is the same in both modes. ``make handoff`` writes these figures
-to ``htb_clock_latency.rpt``.
+The insertion delay below is measured on the final layout of Release 1.0
+(run 14) with the parasitics that sign-off extracts and times with. It
+counts from each clock pin, driven by a ``sky130_fd_sc_hd__buf_4`` as the
+constraints assume, to every sink. The delay of a sink is the midpoint of
+its early and late arrival, which takes out the 5% derates. It is the same
+in both modes. The link registers are the registers that the buffer
+manager's inputs (``enq_*``, ``rel_*``, ``deq_*``) reach and those that drive
+its outputs. ``make handoff`` prints these figures and writes them to
+``htb_clock_latency.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -81,22 +84,61 @@ to ``htb_clock_latency.rpt``.
      - ff_n40C_1v95, min / mean / max
    * - ``clk``
      - 18,867 registers
-     - 3.509 / 3.679 / 3.802 ns
-     - 1.294 / 1.368 / 1.426 ns
+     - 3.679 / 3.841 / 3.968 ns
+     - 1.382 / 1.447 / 1.513 ns
+   * - ``clk``
+     - 408 link registers, among them
+     - 3.730 / 3.844 / 3.920 ns
+     - 1.424 / 1.475 / 1.513 ns
    * - ``clk``
      - 28 clock pins of the 14 macros
-     - 3.221 / 3.583 / 3.774 ns
-     - 1.168 / 1.323 / 1.393 ns
+     - 3.348 / 3.785 / 4.015 ns
+     - 1.230 / 1.418 / 1.504 ns
    * - ``hclk``
      - 92 registers
-     - 0.823 / 0.827 / 0.828 ns
-     - 0.315 / 0.321 / 0.323 ns
+     - 0.873 / 0.877 / 0.879 ns
+     - 0.330 / 0.337 / 0.339 ns
 
 The port budgets count from the mean at the registers. They hold if the chip
 clocks the registers at the far end of each port that long after the
-block's clock pin, 3.679 ns at ss_100C_1v60 and 1.368 ns at ff_n40C_1v95.
-The timing views give the least and greatest delay at the registers as
+block's clock pin, 3.841 ns at ss_100C_1v60 and 1.447 ns at ff_n40C_1v95
+for ``clk``. The link registers lie 3 ps and 28 ps later than that mean. The
+timing views give the earliest and the latest derated arrival at the sinks as
 their clock tree paths.
+
+The notes of Release 1.0 gave 3.679 ns and 1.368 ns, taken from the flow's
+own extraction with an ideal edge at the clock pin. The same layout, measured
+as above, gives later figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Mean ``clk`` delay
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - all registers, the notes of Release 1.0
+     - 3.679 ns
+     - 1.368 ns
+   * - all registers, sign-off's parasitics
+     - 3.763 ns
+     - 1.426 ns
+   * - all registers, clock pin driven as assumed
+     - 3.841 ns
+     - 1.447 ns
+   * - link registers
+     - 3.844 ns
+     - 1.475 ns
+
+A chip balanced to the figures of Release 1.0 clocks the buffer manager's
+registers 79 ps early at ff_n40C_1v95 against the mean that the budgets count
+from. The link inputs lose that much hold margin, so the worst of them
+(``enq_data[22]``, +0.119 ns through the views) keeps only +0.040 ns, while the
+link outputs gain 79 ps of hold margin. At ss_100C_1v60 the link outputs lose
+162 ps of setup margin (+1.686 ns becomes +1.524 ns). The chip must therefore
+be balanced to the figures above. ``make handoff-check`` fails if the mean
+delay of the link registers moves more than 50 ps from 3.844 ns and
+1.475 ns, so that a new layout either keeps these figures or states its own.
 
 Resets, modes and straps
 ------------------------
@@ -110,7 +152,8 @@ Resets, modes and straps
      - Minimum length
    * - ``rst_n``
      - core reset, asserted without a clock, released through two ``clk``
-       flops inside the block
+       flops inside the block, and clearing the two ``hclk`` flops that
+       carry the core's ready flag to the fabric
      - 1 us
    * - ``hresetn``
      - fabric reset, released in step with ``hclk`` by the fabric, taken
@@ -203,7 +246,8 @@ Timing at the ports
    * - ``rst_n``
      - none
      - asynchronous
-     - bounded by one ``clk`` period to its synchronizer
+     - bounded by one ``clk`` period to its synchronizers, no arc in the
+       views
    * - ``scan_in``, ``scan_out``
      - ``clk``, ``hclk``
      - as the functional ports of the same clock
@@ -213,25 +257,42 @@ Port registers are clocked from the same tree as the core, so the skew at the
 pins is within the tree's own skew. The drive assumed at every input is a
 ``sky130_fd_sc_hd__buf_4`` and the load at every output 10 fF.
 
-The table below gives the port timing of the hand-off views of runs 12 and
-14, as
-``make handoff-check`` reads them back. Each view is read alone into a
-wrapper netlist with the mode's clocks at its ports. The budgets are set as
-external delays from a virtual clock at the mean register delay of the clock
-table, with minimum external delays of 0, the drive and load above and the
-5% derates of the constraints. For inputs the table gives the largest setup
-and hold time of the group, and for outputs the largest and smallest
-clock-to-output at 10 fF, each as the view gives it. The slacks are the worst
-of the group against its budget. Unread inputs (``enq_data[63:54]`` and
-``htrans[0]``) have no arc and are left out. In ``shift`` only the scan ports
-are listed, since the functional ports carry no budget there.
+Every arc of a timing view holds the block's own derates, the same 5% that
+sign-off applies. The setup and hold arcs come from the timer with the
+derated data and clock paths inside the block. The clock-to-output arcs and
+the clock tree paths are scaled by 0.95 in their early groups (those with an
+``sdf_cond``, and ``min_clock_tree_path``) and by 1.05 in their late ones. The
+chip must therefore not derate the block again. It sets a derate of 1 on the
+block's instance (``set_timing_derate -cell_delay -early 1.0`` and ``-late
+1.0``) and gives it no ``-cell_check`` derate. Its own derates still apply to
+the wires and cells outside the block, the driver of each input included.
+
+The release of ``hresetn`` appears as setup and hold arcs on its rising
+edge, because the timer writes no recovery or removal arcs. ``rst_n`` has no
+arc, since it only clears the reset synchronizers, and the chip treats it as
+an asynchronous input.
+
+The views leave out the constraints' exceptions that name a clock as their
+end. These are the bounds of the clock crossings inside the block, and no
+port arc crosses between the clocks.
+
+The table below gives the port timing of the hand-off views of Release 1.0's
+layout (run 14), as ``make handoff-check`` reads them back. Each view is read
+alone into a wrapper netlist with the mode's clocks at its ports, driven as
+the inputs are. The budgets are set as external delays from a virtual clock,
+whose latency is the arrival at the block's clock pin plus the mean register
+delay of the clock table, with minimum external delays of 0, the drive and
+load above and the 5% derates of the constraints outside the block. For
+inputs the table gives the largest setup and hold time of the group, and for
+outputs the largest and smallest clock-to-output at 10 fF, each as the view
+gives it. The slacks are the worst of the group against its budget. Unread
+inputs (``enq_data[63:54]`` and ``htrans[0]``) have no arc and are left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 14 12 12 8 10 10
+   :widths: 28 14 12 12 8 10 10
 
-   * - Ports
-     - Mode
+   * - Ports in ``func``
      - Corner
      - Setup or max. clock-to-output (ns)
      - Hold or min. clock-to-output (ns)
@@ -239,240 +300,344 @@ are listed, since the functional ports carry no budget there.
      - Setup slack (ns)
      - Hold slack (ns)
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
-     - ``func``
      - ss_100C_1v60
-     - 0.732
-     - 2.750
+     - 0.450
+     - 2.939
      - 4.3
-     - 0.412
-     - 0.713
+     - 0.513
+     - 0.663
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
-     - ``func``
      - ss_100C_1v60
-     - 6.468
-     - 4.759
+     - 7.104
+     - 4.813
      - 4.3
-     - 1.730
-     - 0.608
+     - 1.686
+     - 0.589
    * - ``pause[*]`` in
-     - ``func``
      - ss_100C_1v60
-     - -1.245
-     - 2.785
+     - -1.324
+     - 2.931
      - 5.2
-     - 1.493
-     - 0.757
+     - 1.390
+     - 0.750
    * - AHB-Lite in
-     - ``func``
      - ss_100C_1v60
-     - 3.222
-     - -0.004
+     - 3.110
+     - 0.066
      - 8.0
-     - 7.293
-     - 0.768
+     - 7.346
+     - 0.737
    * - AHB-Lite out
-     - ``func``
      - ss_100C_1v60
-     - 3.219
-     - 2.416
+     - 3.501
+     - 2.394
      - 8.0
-     - 8.806
-     - 1.377
+     - 8.802
+     - 1.339
    * - ``hresetn`` release
-     - ``func``
      - ss_100C_1v60
-     - 0.140
-     - 0.568
+     - 0.071
+     - 0.634
      - 8.0
-     - 10.238
-     - 0.306
+     - 10.253
+     - 0.274
    * - ``scan_in``, chains 0 to 7
-     - ``func``
      - ss_100C_1v60
-     - -1.113
-     - 2.829
+     - -1.229
+     - 2.964
      - 4.3
-     - 2.259
-     - 0.631
+     - 2.193
+     - 0.635
    * - ``scan_out``, chains 0 to 7
-     - ``func``
      - ss_100C_1v60
-     - 6.419
-     - 5.228
+     - 7.042
+     - 5.233
      - 4.3
-     - 1.781
-     - 1.054
+     - 1.748
+     - 1.009
    * - ``scan_in``, chain 8
-     - ``func``
      - ss_100C_1v60
-     - 0.429
-     - 0.015
+     - 0.371
+     - 0.087
      - 8.0
-     - 10.074
-     - 0.752
+     - 10.072
+     - 0.719
    * - ``scan_out``, chain 8
-     - ``func``
      - ss_100C_1v60
-     - 2.353
-     - 2.105
+     - 2.571
+     - 2.108
      - 8.0
-     - 9.715
-     - 1.081
+     - 9.731
+     - 1.053
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
-     - ``func``
      - ff_n40C_1v95
-     - -0.015
-     - 1.121
+     - -0.103
+     - 1.206
      - 4.3
      - 3.598
-     - 0.135
+     - 0.119
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
-     - ``func``
      - ff_n40C_1v95
-     - 2.261
-     - 1.749
+     - 2.553
+     - 1.802
      - 4.3
-     - 3.952
-     - 0.175
+     - 3.898
+     - 0.171
    * - ``pause[*]`` in
-     - ``func``
      - ff_n40C_1v95
-     - -0.596
-     - 1.053
+     - -0.593
+     - 1.125
      - 5.2
-     - 3.279
-     - 0.234
+     - 3.187
+     - 0.230
    * - AHB-Lite in
-     - ``func``
      - ff_n40C_1v95
-     - 0.856
-     - 0.078
+     - 0.828
+     - 0.099
      - 8.0
-     - 10.200
-     - 0.188
-   * - AHB-Lite out
-     - ``func``
-     - ff_n40C_1v95
-     - 1.083
-     - 0.867
-     - 8.0
-     - 10.567
-     - 0.437
-   * - ``hresetn`` release
-     - ``func``
-     - ff_n40C_1v95
-     - 0.087
+     - 10.209
      - 0.179
+   * - AHB-Lite out
+     - ff_n40C_1v95
+     - 1.194
+     - 0.868
      - 8.0
-     - 10.919
-     - 0.127
+     - 10.556
+     - 0.428
+   * - ``hresetn`` release
+     - ff_n40C_1v95
+     - 0.069
+     - 0.198
+     - 8.0
+     - 10.917
+     - 0.120
    * - ``scan_in``, chains 0 to 7
-     - ``func``
      - ff_n40C_1v95
-     - -0.544
-     - 1.110
+     - -0.585
+     - 1.167
      - 4.3
-     - 4.127
-     - 0.146
+     - 4.080
+     - 0.158
    * - ``scan_out``, chains 0 to 7
-     - ``func``
      - ff_n40C_1v95
-     - 2.304
-     - 1.884
+     - 2.597
+     - 1.913
      - 4.3
-     - 3.906
-     - 0.303
+     - 3.854
+     - 0.282
    * - ``scan_in``, chain 8
-     - ``func``
      - ff_n40C_1v95
-     - 0.063
-     - 0.065
+     - 0.044
+     - 0.088
      - 8.0
      - 10.988
-     - 0.202
+     - 0.190
    * - ``scan_out``, chain 8
-     - ``func``
      - ff_n40C_1v95
-     - 0.813
-     - 0.749
+     - 0.898
+     - 0.757
      - 8.0
      - 10.852
-     - 0.324
-   * - ``scan_in``, chains 0 to 7
-     - ``shift``
-     - ss_100C_1v60
-     - -1.113
-     - 2.829
-     - 8.0
-     - 28.033
-     - 0.631
-   * - ``scan_out``, chains 0 to 7
-     - ``shift``
-     - ss_100C_1v60
-     - 6.419
-     - 5.228
-     - 8.0
-     - 27.555
-     - 1.054
-   * - ``scan_in``, chain 8
-     - ``shift``
-     - ss_100C_1v60
-     - 0.429
-     - 0.015
-     - 8.0
-     - 29.474
-     - 0.752
-   * - ``scan_out``, chain 8
-     - ``shift``
-     - ss_100C_1v60
-     - 2.353
-     - 2.105
-     - 8.0
-     - 29.115
-     - 1.081
-   * - ``scan_in``, chains 0 to 7
-     - ``shift``
-     - ff_n40C_1v95
-     - -0.544
-     - 1.110
-     - 8.0
-     - 29.901
-     - 0.146
-   * - ``scan_out``, chains 0 to 7
-     - ``shift``
-     - ff_n40C_1v95
-     - 2.304
-     - 1.884
-     - 8.0
-     - 29.680
-     - 0.303
-   * - ``scan_in``, chain 8
-     - ``shift``
-     - ff_n40C_1v95
-     - 0.063
-     - 0.065
-     - 8.0
-     - 30.388
-     - 0.202
-   * - ``scan_out``, chain 8
-     - ``shift``
-     - ff_n40C_1v95
-     - 0.813
-     - 0.749
-     - 8.0
-     - 30.252
-     - 0.324
+     - 0.317
 
-The setup and hold times of a view hold the block's own derates, but its
-delay arcs hold none, so the level above must derate the block's
-clock-to-output as it derates its own cells. On the views of run 10 the
-slacks lay, port by port, within 16 ps (optimistic) and 0.10 ns
-(pessimistic) of the block's own timing on the same parasitics at
-ss_100C_1v60 in ``func``. That comparison was not repeated on run 12.
-The views leave out the constraints' exceptions that name a clock as their
-end. These are the bounds of the
-clock crossings inside the block, and no port arc crosses between the
-clocks.
+The ``shift`` views give every port the same setup, hold and clock-to-output
+times as the ``func`` views. Against the 8 ns budgets of ``shift`` the least
+setup slack is +26.287 ns (link inputs at ss_100C_1v60), and each hold slack
+equals that of ``func``. ``hresetn`` is held inactive in ``shift``.
+
+``make handoff-compare`` times the same ports in the block's own timing, flat,
+with the final database, the full constraints and sign-off's parasitics, as
+sign-off does. For each port it takes the worst path that starts or ends at
+the port and compares its slack with the slack through the view. A positive
+difference means that the view reads more slack than the block has, so the
+view is optimistic there. The table gives the worst slack of each group on
+both sides and their difference, for Release 1.0's layout (run 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 9 9 9 9 9 9
+
+   * - Ports in ``func``
+     - Corner
+     - Setup, view (ns)
+     - Setup, block (ns)
+     - Difference (ns)
+     - Hold, view (ns)
+     - Hold, block (ns)
+     - Difference (ns)
+   * - ``enq_*``, ``rel_*``, ``deq_*`` in
+     - ss_100C_1v60
+     - 0.513
+     - 0.510
+     - +0.003
+     - 0.663
+     - 0.666
+     - -0.003
+   * - ``enq_*``, ``rel_*``, ``deq_*`` out
+     - ss_100C_1v60
+     - 1.686
+     - 1.846
+     - -0.160
+     - 0.589
+     - 0.742
+     - -0.153
+   * - ``pause[*]`` in
+     - ss_100C_1v60
+     - 1.391
+     - 1.387
+     - +0.003
+     - 0.750
+     - 0.751
+     - -0.001
+   * - AHB-Lite in
+     - ss_100C_1v60
+     - 7.346
+     - 7.345
+     - +0.001
+     - 0.737
+     - 0.738
+     - -0.001
+   * - AHB-Lite out
+     - ss_100C_1v60
+     - 8.802
+     - 8.874
+     - -0.072
+     - 1.339
+     - 1.407
+     - -0.068
+   * - ``hresetn`` release
+     - ss_100C_1v60
+     - 10.253
+     - 10.260
+     - -0.007
+     - 0.274
+     - 0.268
+     - +0.006
+   * - ``scan_in``, chains 0 to 7
+     - ss_100C_1v60
+     - 2.193
+     - 2.190
+     - +0.003
+     - 0.635
+     - 0.638
+     - -0.003
+   * - ``scan_out``, chains 0 to 7
+     - ss_100C_1v60
+     - 1.748
+     - 1.832
+     - -0.083
+     - 1.009
+     - 1.073
+     - -0.064
+   * - ``scan_in``, chain 8
+     - ss_100C_1v60
+     - 10.072
+     - 10.071
+     - +0.001
+     - 0.719
+     - 0.720
+     - -0.001
+   * - ``scan_out``, chain 8
+     - ss_100C_1v60
+     - 9.731
+     - 9.831
+     - -0.100
+     - 1.053
+     - 1.147
+     - -0.094
+   * - ``enq_*``, ``rel_*``, ``deq_*`` in
+     - ff_n40C_1v95
+     - 3.598
+     - 3.597
+     - +0.001
+     - 0.119
+     - 0.120
+     - -0.001
+   * - ``enq_*``, ``rel_*``, ``deq_*`` out
+     - ff_n40C_1v95
+     - 3.898
+     - 3.927
+     - -0.029
+     - 0.171
+     - 0.197
+     - -0.026
+   * - ``pause[*]`` in
+     - ff_n40C_1v95
+     - 3.187
+     - 3.186
+     - +0.001
+     - 0.231
+     - 0.231
+     - -0.000
+   * - AHB-Lite in
+     - ff_n40C_1v95
+     - 10.209
+     - 10.208
+     - +0.000
+     - 0.179
+     - 0.179
+     - -0.000
+   * - AHB-Lite out
+     - ff_n40C_1v95
+     - 10.556
+     - 10.584
+     - -0.028
+     - 0.428
+     - 0.455
+     - -0.028
+   * - ``hresetn`` release
+     - ff_n40C_1v95
+     - 10.917
+     - 10.919
+     - -0.002
+     - 0.120
+     - 0.118
+     - +0.002
+   * - ``scan_in``, chains 0 to 7
+     - ff_n40C_1v95
+     - 4.080
+     - 4.078
+     - +0.001
+     - 0.158
+     - 0.160
+     - -0.001
+   * - ``scan_out``, chains 0 to 7
+     - ff_n40C_1v95
+     - 3.854
+     - 3.883
+     - -0.029
+     - 0.282
+     - 0.323
+     - -0.041
+   * - ``scan_in``, chain 8
+     - ff_n40C_1v95
+     - 10.988
+     - 10.987
+     - +0.000
+     - 0.190
+     - 0.191
+     - -0.000
+   * - ``scan_out``, chain 8
+     - ff_n40C_1v95
+     - 10.852
+     - 10.880
+     - -0.028
+     - 0.317
+     - 0.344
+     - -0.027
+
+The ``shift`` rows give the same differences. The inputs agree within 3 ps
+on both sides. The outputs read 26 to 163 ps less slack through the views,
+so the views are pessimistic there, and the block's own timing is the
+optimistic side. The timer credits an output path with the clock tree that
+its register shares with the reference register of the budget (0.154 ns on
+``deq_data[30]`` at ss_100C_1v60), although the register at the far end of
+the port is clocked through the chip's tree. The view has no such common
+path, and its slacks are the ones that the chip will see. The only optimistic
+differences are those of ``hresetn`` hold, +6 ps at ss_100C_1v60 and +2 ps at
+ff_n40C_1v95, where the view lumps the wire of the pin into its capacitance
+and the assumed driver is 4 ps slower into it. The check allows a view 10 ps
+of optimism on any port.
 
 Macros
 ------
@@ -491,12 +656,15 @@ ss_100C_1v60 and 0.160 ns at ff_n40C_1v95 (``make check-macro-slew``).
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff``. Each timing view
-is written in a session of its own, with the libraries of one corner and
-the constraints of one mode, so that the fast views keep their own
-clock-to-output. The constraints are read without their driving cells,
-which the level above supplies. The abstract obstructs met1 to met4 over the
-whole block and leaves met5 open, but for the supply pins.
+``make handoff`` writes every view into ``build/handoff`` from the final
+database and the parasitics of the sign-off run of the same layout, which
+``make signoff`` makes first. Each timing view is written in a session of its
+own, with the libraries of one corner and the constraints of one mode, so
+that the fast views keep their own clock-to-output. The constraints are read
+without their driving cells, which the level above supplies, and their
+derates are then put into the delay arcs as described under Timing at the
+ports. The abstract obstructs met1 to met4 over the whole block and leaves
+met5 open, but for the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -514,16 +682,17 @@ whole block and leaves met5 open, but for the supply pins.
      - ``htb.lef``
    * - Liberty
      - timing model of one mode at one corner, in a library of the same
-       name as the file
+       name as the file, with the block's derates in every arc
      - ``htb_func_ss_100C_1v60.lib``, ``htb_func_ff_n40C_1v95.lib``,
        ``htb_shift_ss_100C_1v60.lib``, ``htb_shift_ff_n40C_1v95.lib``
    * - netlist
      - routed netlist after the ECO, with scan chains
      - ``htb.v``
    * - SPEF
-     - parasitics that the flow extracts at the slow and fast corners
-       (the kit's maximum and minimum rules)
-     - ``htb_slow.spef``, ``htb_fast.spef``
+     - the parasitics that sign-off extracts and times with, at the slow
+       corner with the kit's maximum rules and at the fast corner with its
+       minimum rules
+     - ``htb_ss_100C_1v60.spef``, ``htb_ff_n40C_1v95.spef``
    * - SDC
      - the constraints of each mode as the timer resolves them
      - ``htb_func.sdc``, ``htb_shift.sdc``
@@ -534,17 +703,40 @@ whole block and leaves met5 open, but for the supply pins.
      - the files above
      - ``done``
    * - logs
-     - a log of each session, the constraints without driving cells and the
-       abstract before its obstructions are trimmed
+     - a log of each session, the constraints without driving cells, the
+       timing models before their delay arcs are derated and the abstract
+       before its obstructions are trimmed
      - ``logs/``
 
+The parasitics are taken from ``build/signoff/htb/parasitics``, or from the
+sign-off run that ``SIGNOFF_OUT`` names. ``make handoff`` refuses them unless
+that run's ``report.json`` records the checksum of the same ``final.def``.
+Where no run has written them, it runs sign-off's extraction alone
+(``signoff run signoff/htb.toml --only parasitics``), which took 5 minutes on
+three cores.
+
 ``make handoff-check`` adds ``views.rpt``, the table of the section on
-timing at the ports,
-and the wrapper netlists and logs of its sessions in ``logs/``. It fails on a
-missing view, a port group without ports, a missing arc or a broken budget.
-``VIEWS`` names another folder of views. The check was seen to fail on a
-copy in ``build/handoff-bad``, in which one view lacked the setup arc of
-``pause[3]`` and another view was deleted.
+timing at the ports, and the wrapper netlists, the slack of each port and
+the logs of its sessions in ``logs/``. It fails on a missing view, a port
+group without ports, a missing arc, an arc on ``rst_n``, a broken budget, or
+a mean delay of the link registers more than 50 ps from the figures of the
+clock table (``LINK_LATENCY``). ``make handoff-compare`` then times the
+ports flat and writes ``compare.rpt``, the comparison of the section on
+timing at the ports. It fails where a port has no path on either side or a
+view reads more than 10 ps (``COMPARE_TOLERANCE``) more slack than the block
+has. ``VIEWS`` names another folder of views for both.
+
+Each check was seen to fail on a bad input. ``make handoff-check`` failed on
+a copy of the views in ``build/handoff-bad`` with the ``func`` view of
+Release 1.0 at ff_n40C_1v95, whose ``rst_n`` has setup arcs to both clocks,
+and on the link delays of Release 1.0's notes (3.679 ns and 1.368 ns, 165 ps
+and 107 ps off). ``make handoff-compare`` failed on a ``func`` view at
+ss_100C_1v60 whose delay arcs lacked the derates, on 252 port slacks up to
+0.24 ns optimistic. ``make handoff`` failed on a sign-off folder whose
+``report.json`` named another ``final.def``, and on one without
+``report.json``. The check of the views against the port budgets was also
+seen to fail before, on a view that lacked the setup arc of ``pause[3]`` and
+on a deleted view. CI repeats the comparison on a view without derates.
 
 The views are built from the block's own checkout with the installed tools,
 and the tools that run each step are listed in the document Tools, kept

@@ -34,4 +34,6 @@ sign-off of run 10's layout, in which the kit's DRC and LVS were also clean. Run
 input pin to 0.5 ns of slew, which moved the placement, and its slack was
 taken from sign-off's timing checks alone. Run 13 rebuilt run 12 from a clean
 clone, byte for byte, and is its whole sign-off. Run 14 is the release sign-off
-of Release 1.0 from a clean clone, with the same layout.
+of Release 1.0 from a clean clone, with the same layout. Record 10 times the
+layout of run 14 again for the hand-off views and the worst-path report, and
+builds no layout.
