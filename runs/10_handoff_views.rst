@@ -97,8 +97,10 @@ handoff-check`` now fails if the link registers move more than 50 ps from
 
 Sign-off's extraction alone (``--only parasitics``) took 5 minutes 6 seconds
 on three cores and wrote the same SPEF as the release run, but for its date
-line. The views, their read-back and the comparison take about 4 minutes
-more.
+line. CI's subset of sign-off writes the same parasitics (14.5 minutes on
+three cores), and the views, their read-back and the comparison then take
+37 seconds more. ``make handoff`` with an empty sign-off folder ran the
+extraction itself and had the views after 4 minutes 53 seconds.
 
 Not run: ``make signoff`` from a clean clone and the whole of ``.ci/run``.
 The steps were run one by one on a copy of the release build. There, make
