@@ -105,5 +105,5 @@ extraction itself and had the views after 4 minutes 53 seconds.
 Not run: ``make signoff`` from a clean clone and the whole of ``.ci/run``.
 The steps were run one by one on a copy of the release build. There, make
 merged the GDS again because ``flow/merge_gds.py`` was newer in the new
-checkout, and the new ``final.gds`` differs from the release's in 2,496 bytes
-of its header.
+checkout, and the new ``final.gds`` differs from the release's only in the dates
+of its library and cell records.
