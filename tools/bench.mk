@@ -6,7 +6,7 @@ BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')
 BENCH_RUNS = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
 BENCH_PERIOD = +period_ns=9.615
 
-.PHONY: bench-verilator bench-sim
+.PHONY: bench-verilator bench-sim gate-activity
 
 bench-verilator:
 	mkdir -p $(BENCH_DIR)
@@ -32,3 +32,20 @@ bench-sim:
 	  then echo "pass $$args"; else echo "FAIL $$args"; touch $(BENCH_DIR)/failed; fi; \
 	done
 	test ! -e $(BENCH_DIR)/failed || (rm -f $(BENCH_DIR)/failed; false)
+
+# open cycles of each proposed and each built clock gate on the workload, from a monitor bound
+# into the design, with every built gate's share summed by its place in the hierarchy
+ACTIVITY_DIR = build/power
+
+gate-activity:
+	mkdir -p $(ACTIVITY_DIR)
+	printf '%s\n' $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v $(BENCH_FILES) \
+	  tests/power/gate_activity.sv > $(ACTIVITY_DIR)/files.f
+	$(PIN) poppy sim -f $(ACTIVITY_DIR)/files.f -DFUNCTIONAL -DUNIT_DELAY= --top htb_tb --timescale 1ns/1ps \
+	  --seed 1 --threads $(THREADS) +test=workload $(BENCH_PERIOD) > $(ACTIVITY_DIR)/activity.log 2>&1
+	grep -q '^BENCH PASS$$' $(ACTIVITY_DIR)/activity.log
+	grep '^ACTIVITY' $(ACTIVITY_DIR)/activity.log
+	awk '$$1 == "GATE" { name = $$2; sub(/^htb_tb\.dut\./, "", name); sub(/\.u_gate_open$$/, "", name); \
+	  gsub(/\[[0-9]+\]/, "[]", name); gates[name]++; open[name] += $$3 / $$4 } \
+	  END { for (name in gates) printf "GATES %-40s %4d open %.4f\n", name, gates[name], open[name] / gates[name] }' \
+	  $(ACTIVITY_DIR)/activity.log | sort -k2
