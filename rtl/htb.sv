@@ -273,6 +273,7 @@ module htb #(
   htb_meter u_meter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .phase_a       (phase_a),
     .sweep_active  (sweep_active),
     .sweep_row     (sweep_row),
@@ -369,6 +370,7 @@ module htb #(
   ) u_shaper (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .phase_a           (phase_a),
     .sweep_active      (sweep_active),
     .sweep_row         (sweep_row),

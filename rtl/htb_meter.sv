@@ -1,6 +1,7 @@
 module htb_meter (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              phase_a,
   input  logic              sweep_active,
@@ -205,6 +206,9 @@ module htb_meter (
   // A tag holds the epoch of its flow's last write-back and an old bit.
   // The old bit is set once the epoch has moved on by two, because the
   // time stamp alone can no longer tell how long the flow was idle.
+  localparam int FLOWS_PER_GATE = 16;
+  localparam int TAG_GATES = 512 / FLOWS_PER_GATE;
+
   logic [511:0]      tag_old;
   logic [511:0][1:0] tag_epoch;
   logic [1:0]        last_epoch;
@@ -225,17 +229,41 @@ module htb_meter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_epoch <= '0;
-      tag_old <= '1;
-      tag_epoch <= '0;
     end else begin
       last_epoch <= now[23:22];
-      for (int flow = 0; flow < 512; flow++) begin
-        if (writeback && stage_flow[6] == 9'(flow)) begin
-          tag_old[flow] <= 1'b0;
-          tag_epoch[flow] <= writeback_time[17:16];
-        end else if (epoch_changed && tag_stale[flow]) begin
-          tag_old[flow] <= 1'b1;
-        end
+    end
+  end
+
+  // one gate for sixteen flows
+  // The enable leaves out the color, which comes too late in the cycle for
+  // a gate, so a red descriptor opens its group's gate without writing.
+  logic                 tag_write;
+  logic [TAG_GATES-1:0] tag_enable;
+  logic [TAG_GATES-1:0] tag_clk;
+
+  assign tag_write = stage_valid[6] && stage_metered[6];
+
+  for (genvar group = 0; group < TAG_GATES; group++) begin : g_tag_gate
+    assign tag_enable[group] = epoch_changed || (tag_write && stage_flow[6][8:4] == 5'(group));
+
+    htb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (tag_enable[group]),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk[group])
+    );
+  end
+
+  for (genvar flow = 0; flow < 512; flow++) begin : g_tag
+    always_ff @(posedge tag_clk[flow / FLOWS_PER_GATE] or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_old[flow] <= 1'b1;
+        tag_epoch[flow] <= '0;
+      end else if (writeback && stage_flow[6] == 9'(flow)) begin
+        tag_old[flow] <= 1'b0;
+        tag_epoch[flow] <= writeback_time[17:16];
+      end else if (epoch_changed && tag_stale[flow]) begin
+        tag_old[flow] <= 1'b1;
       end
     end
   end

@@ -3,6 +3,7 @@ module htb_shaper #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              phase_a,
   input  logic              sweep_active,
@@ -257,6 +258,9 @@ module htb_shaper #(
   end
 
   // age tags, as for the flow meters but with an epoch of 2^19 cycles
+  localparam int LINKS_PER_GATE = 16;
+  localparam int TAG_GATES = (NUM_LINKS + LINKS_PER_GATE - 1) / LINKS_PER_GATE;
+
   logic [NUM_LINKS-1:0]      tag_old;
   logic [NUM_LINKS-1:0][1:0] tag_epoch;
   logic [1:0]                last_epoch;
@@ -278,17 +282,36 @@ module htb_shaper #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_epoch <= '0;
-      tag_old <= '1;
-      tag_epoch <= '0;
     end else begin
       last_epoch <= now[20:19];
-      for (int link = 0; link < NUM_LINKS; link++) begin
-        if (deq_stage_valid[5] && deq_stage_link[5] == 9'(link)) begin
-          tag_old[link] <= 1'b0;
-          tag_epoch[link] <= time_5[20:19];
-        end else if (epoch_changed && tag_stale[link]) begin
-          tag_old[link] <= 1'b1;
-        end
+    end
+  end
+
+  // one gate for sixteen links
+  logic [TAG_GATES-1:0] tag_enable;
+  logic [TAG_GATES-1:0] tag_clk;
+
+  for (genvar group = 0; group < TAG_GATES; group++) begin : g_tag_gate
+    assign tag_enable[group] = epoch_changed || (deq_stage_valid[5] && deq_stage_link[5][8:4] == 5'(group));
+
+    htb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (tag_enable[group]),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk[group])
+    );
+  end
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_tag
+    always_ff @(posedge tag_clk[link / LINKS_PER_GATE] or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_old[link] <= 1'b1;
+        tag_epoch[link] <= '0;
+      end else if (deq_stage_valid[5] && deq_stage_link[5] == 9'(link)) begin
+        tag_old[link] <= 1'b0;
+        tag_epoch[link] <= time_5[20:19];
+      end else if (epoch_changed && tag_stale[link]) begin
+        tag_old[link] <= 1'b1;
       end
     end
   end
