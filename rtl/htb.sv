@@ -325,6 +325,7 @@ module htb #(
   ) u_queue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .phase_a         (phase_a),
     .sweep_active    (sweep_active),
     .sweep_row       (sweep_row),

@@ -3,6 +3,7 @@ module htb_queue #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 phase_a,
   input  logic                 sweep_active,
@@ -458,24 +459,70 @@ module htb_queue #(
       assert (slot[7] != deq_word_1.head);
   end
 
-  // slot bitmap
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_free <= '1;
-    end else begin
-      if (admit)
-        slot_free[free_slot] <= 1'b0;
-      if (deq_stage_valid[3])
-        slot_free[deq_word_3.head] <= 1'b1;
+  // slot bitmap, one gate for sixteen slots
+  // The gate opens for the slot that an enqueue in cycle 6 would take,
+  // whatever its verdict, because the verdict comes too late for a gate.
+  // The group registers that search the bitmap stay on the free-running
+  // clock, so they follow the reset bitmap from the first cycle after a reset.
+  localparam int SLOTS_PER_GATE = 16;
+  localparam int SLOT_GATES = 512 / SLOTS_PER_GATE;
+
+  logic                  slot_take;
+  logic [SLOT_GATES-1:0] slot_enable;
+  logic [SLOT_GATES-1:0] slot_clk;
+
+  assign slot_take = stage_valid[6] && stage_metered[6];
+
+  for (genvar group = 0; group < SLOT_GATES; group++) begin : g_slot_gate
+    assign slot_enable[group] = (slot_take && free_slot[8:4] == 5'(group))
+                             || (deq_stage_valid[3] && deq_word_3.head[8:4] == 5'(group));
+
+    htb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_enable[group]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[group])
+    );
+  end
+
+  for (genvar slot_index = 0; slot_index < 512; slot_index++) begin : g_slot
+    always_ff @(posedge slot_clk[slot_index / SLOTS_PER_GATE] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_free[slot_index] <= 1'b1;
+      end else if (deq_stage_valid[3] && deq_word_3.head == 9'(slot_index)) begin
+        slot_free[slot_index] <= 1'b1;
+      end else if (admit && free_slot == 9'(slot_index)) begin
+        slot_free[slot_index] <= 1'b0;
+      end
     end
   end
 
   // backlog flags, set only once both enqueue writes have landed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      link_nonempty <= '0;
-    else if (lq_write_valid && lq_write_link < 9'(NUM_LINKS))
-      link_nonempty[lq_write_link] <= lq_write_word.depth != 10'd0;
+  localparam int LINKS_PER_GATE = 16;
+  localparam int BACKLOG_GATES = (NUM_LINKS + LINKS_PER_GATE - 1) / LINKS_PER_GATE;
+
+  logic [BACKLOG_GATES-1:0] backlog_enable;
+  logic [BACKLOG_GATES-1:0] backlog_clk;
+
+  for (genvar group = 0; group < BACKLOG_GATES; group++) begin : g_backlog_gate
+    assign backlog_enable[group] = lq_write_valid && lq_write_link[8:4] == 5'(group);
+
+    htb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (backlog_enable[group]),
+      .scan_en   (scan_en),
+      .gated_clk (backlog_clk[group])
+    );
+  end
+
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_backlog
+    always_ff @(posedge backlog_clk[link / LINKS_PER_GATE] or negedge rst_n) begin
+      if (!rst_n) begin
+        link_nonempty[link] <= 1'b0;
+      end else if (lq_write_valid && lq_write_link == 9'(link)) begin
+        link_nonempty[link] <= lq_write_word.depth != 10'd0;
+      end
+    end
   end
 
 endmodule
