@@ -185,6 +185,8 @@ module htb #(
   logic [NUM_LINKS-1:0] link_nonempty;
   logic [NUM_LINKS-1:0] link_candidate;
   logic [7:0]           port_open;
+  logic [7:0]           port_contending;
+  logic [7:0][8:0]      port_candidate;
 
   htb_timers #(
     .NUM_LINKS (NUM_LINKS)
@@ -200,6 +202,8 @@ module htb #(
     .timer_write_time  (timer_write_time),
     .win_valid         (win_valid),
     .win_link          (win_link),
+    .port_contending   (port_contending),
+    .port_candidate    (port_candidate),
     .link_nonempty     (link_nonempty),
     .link_candidate    (link_candidate)
   );
@@ -207,15 +211,18 @@ module htb #(
   htb_search #(
     .NUM_LINKS (NUM_LINKS)
   ) u_search (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .link_candidate (link_candidate),
-    .link_priority  (link_priority),
-    .pause          (pause),
-    .port_open      (port_open),
-    .win_valid      (win_valid),
-    .win_link       (win_link),
-    .win_port       (win_port)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .link_candidate  (link_candidate),
+    .link_priority   (link_priority),
+    .pause           (pause),
+    .port_open       (port_open),
+    .win_valid       (win_valid),
+    .win_link        (win_link),
+    .win_port        (win_port),
+    .port_contending (port_contending),
+    .port_candidate  (port_candidate)
   );
 
   // enqueue pipeline

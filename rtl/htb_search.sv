@@ -3,6 +3,7 @@ module htb_search #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [NUM_LINKS-1:0]   link_candidate,
   input  logic [3*NUM_LINKS-1:0] link_priority,
@@ -11,7 +12,10 @@ module htb_search #(
 
   output logic                   win_valid,
   output logic [8:0]             win_link,
-  output logic [2:0]             win_port
+  output logic [2:0]             win_port,
+
+  output logic [7:0]             port_contending,
+  output logic [7:0][8:0]        port_candidate
 );
 
   localparam int PORTS = 8;
@@ -176,7 +180,18 @@ module htb_search #(
     end
 
     // round-robin turn after the last winner
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate opens in every slot in which the port can win, so that its
+    // enable comes from registers through a few gates and not the arbiter.
+    logic turn_clk;
+
+    htb_clock_gate u_turn_gate (
+      .clk       (clk),
+      .enable    (port_contending[port]),
+      .scan_en   (scan_en),
+      .gated_clk (turn_clk)
+    );
+
+    always_ff @(posedge turn_clk or negedge rst_n) begin
       if (!rst_n) begin
         ahead_mask[port] <= '1;
       end else if (win_valid && win_port == 3'(port)) begin
@@ -209,6 +224,8 @@ module htb_search #(
   end
 
   assign port_first_pass = port_ready & port_ahead;
+  assign port_contending = port_ready & {PORTS{slot_first}};
+  assign port_candidate = candidate_link;
 
   always_comb begin
     chosen_found = 1'b0;

@@ -15,6 +15,8 @@ module htb_timers #(
 
   input  logic                 win_valid,
   input  logic [8:0]           win_link,
+  input  logic [7:0]           port_contending,
+  input  logic [7:0][8:0]      port_candidate,
 
   input  logic [NUM_LINKS-1:0] link_nonempty,
   output logic [NUM_LINKS-1:0] link_candidate
@@ -60,8 +62,49 @@ module htb_timers #(
   logic [NUM_LINKS-1:0] eligible;
   logic [NUM_LINKS-1:0] in_flight;
 
+  // one gate for the in-flight flags and one for the eligible flags of up
+  // to sixteen links of one port
+  // A win can only take the registered candidate of a contending port, so
+  // the in-flight gate opens for that candidate's group without waiting for
+  // the arbiter. The eligible gate opens while any flag of its group is
+  // clear, because only a clear flag can be set by its compare.
+  localparam int LINKS_PER_GATE = 16;
+  localparam int GATES_PER_PORT = (LINKS_PER_PORT + LINKS_PER_GATE - 1) / LINKS_PER_GATE;
+  localparam int FLAG_GATES = PORTS * GATES_PER_PORT;
+
+  logic [FLAG_GATES-1:0] flight_clk;
+  logic [FLAG_GATES-1:0] eligible_clk;
+
+  for (genvar group = 0; group < FLAG_GATES; group++) begin : g_flag_gate
+    localparam int PORT = group / GATES_PER_PORT;
+    localparam int FIRST = PORT * LINKS_PER_PORT + (group % GATES_PER_PORT) * LINKS_PER_GATE;
+    localparam int LAST = (FIRST + LINKS_PER_GATE < (PORT + 1) * LINKS_PER_PORT)
+                        ? FIRST + LINKS_PER_GATE - 1 : (PORT + 1) * LINKS_PER_PORT - 1;
+
+    logic write_group;
+    logic win_group;
+
+    assign write_group = timer_write_valid && timer_write_link >= 9'(FIRST) && timer_write_link <= 9'(LAST);
+    assign win_group = port_contending[PORT] && port_candidate[PORT] >= 9'(FIRST) && port_candidate[PORT] <= 9'(LAST);
+
+    htb_clock_gate u_flight_gate (
+      .clk       (clk),
+      .enable    (write_group || win_group),
+      .scan_en   (scan_en),
+      .gated_clk (flight_clk[group])
+    );
+
+    htb_clock_gate u_eligible_gate (
+      .clk       (clk),
+      .enable    (write_group || !(&eligible[LAST:FIRST])),
+      .scan_en   (scan_en),
+      .gated_clk (eligible_clk[group])
+    );
+  end
+
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     localparam int PORT = link / LINKS_PER_PORT;
+    localparam int GATE = PORT * GATES_PER_PORT + (link % LINKS_PER_PORT) / LINKS_PER_GATE;
 
     logic        write_hit;
     logic        win_hit;
@@ -87,7 +130,7 @@ module htb_timers #(
     // a time in the past half of the 21-bit circle has been reached
     assign distance = port_time[PORT] - timer;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge eligible_clk[GATE] or negedge rst_n) begin
       if (!rst_n) begin
         eligible[link] <= 1'b1;
       end else if (write_hit) begin
@@ -97,7 +140,7 @@ module htb_timers #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge flight_clk[GATE] or negedge rst_n) begin
       if (!rst_n) begin
         in_flight[link] <= 1'b0;
       end else if (win_hit) begin
