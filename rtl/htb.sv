@@ -422,6 +422,7 @@ module htb #(
   htb_egress u_egress (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .enter_valid (deq_stage_valid[3]),
     .enter_data  (deq_descriptor),
     .won_pending (deq_stage_valid[2:1]),

@@ -1,6 +1,7 @@
 module htb_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        enter_valid,
   input  logic [63:0] enter_data,
@@ -49,10 +50,24 @@ module htb_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++)
-      if (push && write_pointer == 2'(i))
-        entry[i] <= enter_data;
+  // one gate an entry
+  // The gate opens for every descriptor that enters at this entry's turn.
+  // Whether it is written or passes straight to the output register rests
+  // on deq_ready, an input port, which is kept off gate enables.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    htb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enter_valid && write_pointer == 2'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push && write_pointer == 2'(index))
+        entry[index] <= enter_data;
+    end
   end
 
   always_comb begin
