@@ -62,30 +62,29 @@ module htb_timers #(
   logic [NUM_LINKS-1:0] eligible;
   logic [NUM_LINKS-1:0] in_flight;
 
-  // one gate for the in-flight flags and one for the eligible flags of up
-  // to sixteen links of one port
+  // one gate for the in-flight flags and one for the eligible flags of
+  // sixteen links
   // A win can only take the registered candidate of a contending port, so
   // the in-flight gate opens for that candidate's group without waiting for
-  // the arbiter. The eligible gate opens while any flag of its group is
-  // clear, because only a clear flag can be set by its compare.
+  // the arbiter. A group lies within one port as long as the links of a port
+  // are a multiple of 16. The eligible gate opens while any flag of its group
+  // is clear, because only a clear flag can be set by its compare.
   localparam int LINKS_PER_GATE = 16;
-  localparam int GATES_PER_PORT = (LINKS_PER_PORT + LINKS_PER_GATE - 1) / LINKS_PER_GATE;
-  localparam int FLAG_GATES = PORTS * GATES_PER_PORT;
+  localparam int FLAG_GATES = (NUM_LINKS + LINKS_PER_GATE - 1) / LINKS_PER_GATE;
 
   logic [FLAG_GATES-1:0] flight_clk;
   logic [FLAG_GATES-1:0] eligible_clk;
 
   for (genvar group = 0; group < FLAG_GATES; group++) begin : g_flag_gate
-    localparam int PORT = group / GATES_PER_PORT;
-    localparam int FIRST = PORT * LINKS_PER_PORT + (group % GATES_PER_PORT) * LINKS_PER_GATE;
-    localparam int LAST = (FIRST + LINKS_PER_GATE < (PORT + 1) * LINKS_PER_PORT)
-                        ? FIRST + LINKS_PER_GATE - 1 : (PORT + 1) * LINKS_PER_PORT - 1;
+    localparam int FIRST = group * LINKS_PER_GATE;
+    localparam int LAST = (FIRST + LINKS_PER_GATE < NUM_LINKS) ? FIRST + LINKS_PER_GATE - 1 : NUM_LINKS - 1;
+    localparam int PORT = FIRST / LINKS_PER_PORT;
 
     logic write_group;
     logic win_group;
 
-    assign write_group = timer_write_valid && timer_write_link >= 9'(FIRST) && timer_write_link <= 9'(LAST);
-    assign win_group = port_contending[PORT] && port_candidate[PORT] >= 9'(FIRST) && port_candidate[PORT] <= 9'(LAST);
+    assign write_group = timer_write_valid && timer_write_link[8:4] == 5'(group);
+    assign win_group = port_contending[PORT] && port_candidate[PORT][8:4] == 5'(group);
 
     htb_clock_gate u_flight_gate (
       .clk       (clk),
@@ -104,7 +103,6 @@ module htb_timers #(
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     localparam int PORT = link / LINKS_PER_PORT;
-    localparam int GATE = PORT * GATES_PER_PORT + (link % LINKS_PER_PORT) / LINKS_PER_GATE;
 
     logic        write_hit;
     logic        win_hit;
@@ -130,7 +128,7 @@ module htb_timers #(
     // a time in the past half of the 21-bit circle has been reached
     assign distance = port_time[PORT] - timer;
 
-    always_ff @(posedge eligible_clk[GATE] or negedge rst_n) begin
+    always_ff @(posedge eligible_clk[link / LINKS_PER_GATE] or negedge rst_n) begin
       if (!rst_n) begin
         eligible[link] <= 1'b1;
       end else if (write_hit) begin
@@ -140,7 +138,7 @@ module htb_timers #(
       end
     end
 
-    always_ff @(posedge flight_clk[GATE] or negedge rst_n) begin
+    always_ff @(posedge flight_clk[link / LINKS_PER_GATE] or negedge rst_n) begin
       if (!rst_n) begin
         in_flight[link] <= 1'b0;
       end else if (win_hit) begin
