@@ -7,6 +7,11 @@ module reset_x_tb;
   localparam real RESET_NS = 1000.0;
   localparam int SWEEP_LIMIT = 270;
   localparam int RUN_CYCLES = 400;
+  localparam int LINKS_PER_PORT = 48;
+  localparam int SLOTS = 512;
+  localparam int OVERFLOW = 32;
+  localparam int TRAFFIC = 64;
+  localparam int DRAIN_CYCLES = 600;
   localparam bit [31:0] ID_VALUE = 32'h4854_4201;
 
   logic        clk = 1'b0;
@@ -92,6 +97,51 @@ module reset_x_tb;
   always @(negedge clk) sample("clk");
   always @(negedge hclk) sample("hclk");
 
+  // descriptors and handles that leave, counted between edges with both
+  // ready inputs held high
+  int sent = 0;
+  int released = 0;
+  int unknown_data = 0;
+
+  always @(negedge clk) begin
+    if (deq_valid === 1'b1) begin
+      sent++;
+      if ($isunknown(deq_data[53:0]))
+        unknown_data++;
+    end
+    if (rel_valid === 1'b1) begin
+      released++;
+      if ($isunknown(rel_handle))
+        unknown_data++;
+    end
+  end
+
+  // one descriptor, held until the core takes it
+  task automatic send(input int index);
+    int link;
+    link = (index % 8) * LINKS_PER_PORT + (index / 8) % LINKS_PER_PORT;
+    @(negedge clk);
+    enq_valid = 1'b1;
+    enq_data = '0;
+    enq_data[15:0] = 16'(index);
+    enq_data[29:16] = 14'd64;
+    enq_data[35:33] = 3'(link / LINKS_PER_PORT);
+    enq_data[44:36] = 9'(index % SLOTS);
+    enq_data[53:45] = 9'(link);
+    while (enq_ready !== 1'b1)
+      @(negedge clk);
+    @(negedge clk);
+    enq_valid = 1'b0;
+  endtask
+
+  task automatic wait_ready(input int limit, output int cycles);
+    cycles = 0;
+    while (enq_ready !== 1'b1 && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+  endtask
+
   // one read, driven between edges and ended by hreadyout
   task automatic bus_read(input logic [15:0] address, output logic [31:0] data, output logic error);
     int waited;
@@ -142,11 +192,7 @@ module reset_x_tb;
       $display("read during the sweep: response %b, expected ERROR", error);
       failures++;
     end
-    sweep_cycles = 0;
-    while (enq_ready !== 1'b1 && sweep_cycles < 2 * SWEEP_LIMIT) begin
-      @(posedge clk);
-      sweep_cycles++;
-    end
+    wait_ready(2 * SWEEP_LIMIT, sweep_cycles);
     $display("enq_ready after %0d cycles of clk", sweep_cycles);
     if (sweep_cycles > SWEEP_LIMIT)
       failures++;
@@ -159,6 +205,35 @@ module reset_x_tb;
       failures++;
     end
     repeat (RUN_CYCLES - sweep_cycles) @(posedge clk);
+
+    // Every port is paused until the pool is full and the core is reset
+    // with it full. Traffic after the reset must then pass, which it cannot
+    // if any free-slot register kept the full pool through the reset.
+    pause = 8'hFF;
+    for (int index = 0; index < SLOTS + OVERFLOW; index++)
+      send(index);
+    repeat (20) @(posedge clk);
+    $display("%0d descriptors sent, %0d dropped with every port paused", sent, released);
+    if (sent != 0 || released != OVERFLOW)
+      failures++;
+
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(negedge clk);
+    #3.0;
+    rst_n = 1'b1;
+    wait_ready(2 * SWEEP_LIMIT, sweep_cycles);
+    if (sweep_cycles > SWEEP_LIMIT)
+      failures++;
+    pause = 8'h00;
+    sent = 0;
+    released = 0;
+    for (int index = 0; index < TRAFFIC; index++)
+      send(SLOTS + OVERFLOW + index);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    $display("after a core reset with the pool full: %0d of %0d sent, %0d dropped", sent, TRAFFIC, released);
+    if (sent != TRAFFIC || released != 0 || unknown_data != 0)
+      failures++;
 
     $display("%0d samples with an unknown control output", unknown_samples);
     if (unknown_samples != 0 || failures != 0)
