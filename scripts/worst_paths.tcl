@@ -19,6 +19,7 @@ proc path_kind {from to} {
     if {[string first / $from] < 0 || [string first / $to] < 0} { return "port" }
     if {[string match u_reset_sync* $from]} { return "reset release" }
     if {[regexp {/SC[DE]$} $to]} { return "scan chain" }
+    if {[string match */GATE $to]} { return "clock gate enable" }
     if {[string match *u_sync* $from] || [string match *u_sync* $to] || [string match *access_* $from]} { return "crossing" }
     foreach {pattern kind} {u_timers* timers u_search* search u_ingress* "enqueue loop" u_meter* "enqueue loop"
                             u_queue* "dequeue loop" u_shaper* "dequeue loop" u_egress* "dequeue loop"
@@ -67,7 +68,40 @@ lappend lines [format "worst macro read: slack %.3f ns, falling clock to data %.
 lassign [path_row [lindex $writes 0]] slack from to kind
 lappend lines [format "worst macro input: slack %.3f ns, %s -> %s" $slack $from $to]
 
+# clock gate enables
+# A gate's clock pin is ahead of its flops by the gate's own delay, so each enable is timed at
+# its own gate. GATE_SLACK_NS raises the limit, to see the check fail.
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+set gate_pins [get_pins -of_objects $gate_cells -filter "name == GATE"]
+if {[llength $gate_pins] == 0 || [llength $gate_pins] != [llength $gate_cells]} {
+    error "found [llength $gate_cells] clock gates and [llength $gate_pins] enable pins"
+}
+set gate_paths [find_timing_paths -path_delay $check -to $gate_pins -group_path_count [llength $gate_pins] \
+    -endpoint_path_count 1 -sort_by_slack]
+if {[llength $gate_paths] != [llength $gate_pins]} {
+    error "[llength $gate_pins] clock gate enables, [llength $gate_paths] of them timed"
+}
+set gate_limit [expr {[info exists ::env(GATE_SLACK_NS)] ? $::env(GATE_SLACK_NS) : 0.0}]
+set worst_of {}
+set count_of {}
+set late 0
+foreach path $gate_paths {
+    lassign [path_row $path] slack from to
+    if {$slack < $gate_limit} { incr late }
+    regsub -all {\[[0-9]+\]} [string map {\\ ""} $to] {[]} group
+    dict incr count_of $group
+    if {![dict exists $worst_of $group]} { dict set worst_of $group [list $slack $from $to] }
+}
+lassign [dict get $worst_of [lindex [dict keys $worst_of] 0]] slack from to
+lappend lines [format "worst clock gate enable: slack %.3f ns over %d gates, %d under %.3f ns" \
+    $slack [llength $gate_paths] $late $gate_limit]
+dict for {group row} $worst_of {
+    lassign $row slack from to
+    lappend lines [format "%8.3f  %4d  %s -> %s" $slack [dict get $count_of $group] $from $group]
+}
+
 puts [join $lines \n]
 set channel [open $::env(OUT) w]
 puts $channel [join $lines \n]
 close $channel
+if {$late} { error "$late clock gate enables under $gate_limit ns of slack" }
