@@ -252,7 +252,9 @@ The descriptor store holds 512 descriptors for all links. Each link has a
 queue word with its head, tail and depth, and each slot a next pointer in its
 own bytes. The free slots are a bitmap of 512 registers, searched for the
 lowest free slot in eight groups of 64 whose results are registered every
-cycle.
+cycle. The bitmap is clocked through gates, but the group results, which
+have no reset, stay on the free-running clock, so they follow the bitmap's
+reset to all free in the first cycle after a core reset.
 
 An enqueue reads its link's queue word in cycle 1 and takes in every write of
 that link up to cycle 7. Admission in cycle 6 counts the depth from that word,
@@ -485,9 +487,69 @@ bounded by a maximum delay of one ``clk`` period. The core tree is built from
 ``clk`` at the south edge, with the macros' clock pins balanced against the
 registers that launch their addresses and capture their data. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind ``htb_clock_gate`` with the test
-enable on ``scan_en``: one per profile register (64), two per port (16), one
-per eight link priorities, one per counter and one per link timer, 518 at
-384 links.
+enable on ``scan_en``, 689 at 384 links:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 46
+
+   * - Registers
+     - Gates
+     - Gate opens for
+   * - profile registers
+     - 64
+     - a write of the register
+   * - port cost and burst
+     - 16
+     - a write of the register
+   * - link priorities, 8 a gate
+     - 48
+     - a write of a priority of the group
+   * - event counters
+     - 6
+     - the event
+   * - link timers
+     - 384
+     - a timer write of the link
+   * - flow age tags, 16 flows a gate
+     - 32
+     - an epoch change, a metered descriptor of a flow of the group in
+       enqueue cycle 6, whether it is red or not
+   * - link age tags, 16 links a gate
+     - 24
+     - an epoch change, a dequeue of a link of the group in cycle 5
+   * - free-slot bitmap, 16 slots a gate
+     - 32
+     - the slot that a metered descriptor in enqueue cycle 6 would take,
+       whatever its verdict, and the head that a dequeue frees in cycle 3
+   * - backlog flags, 16 links a gate
+     - 24
+     - a queue word write of a link of the group
+   * - in-flight flags, 16 links a gate
+     - 24
+     - a timer write in the group, a contending port whose candidate lies
+       in the group
+   * - eligible flags, 16 links a gate
+     - 24
+     - a timer write in the group, a clear flag in the group
+   * - round-robin mask of a port
+     - 8
+     - its port ready in phase A (a candidate, not paused, open and not held
+       out)
+   * - output queue entry
+     - 3
+     - a descriptor entering at the entry's turn
+
+A gate's enable must meet setup at its own clock pin, which the gate's delay
+puts ahead of its flops, so enables come from registers through a short
+decode only. The meter's color, the arbiter's choice, macro read data and
+the ports are kept off them, and a gate opens for a superset of the cycles
+in which its registers change. Every register keeps its value at every
+clock edge, as without the gates. No gate clocks a synchronizer, the ingress
+registers fed by ``enq_*``, the egress or release output registers, or a
+register without reset that must take its value after a core reset by being
+clocked. The in-flight and eligible groups each lie within one port, which
+holds while the links of a port are a multiple of 16.
 
 Scan is full. Chains 0 to 7 hold the core flops, balanced and stitched by
 placement, and chain 8 the fabric flops. No chain crosses a domain or ends on
