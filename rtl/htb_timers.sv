@@ -15,6 +15,8 @@ module htb_timers #(
 
   input  logic                 win_valid,
   input  logic [8:0]           win_link,
+  input  logic [7:0]           port_contending,
+  input  logic [7:0][8:0]      port_candidate,
 
   input  logic [NUM_LINKS-1:0] link_nonempty,
   output logic [NUM_LINKS-1:0] link_candidate
@@ -60,6 +62,45 @@ module htb_timers #(
   logic [NUM_LINKS-1:0] eligible;
   logic [NUM_LINKS-1:0] in_flight;
 
+  // one gate for the in-flight flags and one for the eligible flags of
+  // sixteen links
+  // A win can only take the registered candidate of a contending port, so
+  // the in-flight gate opens for that candidate's group without waiting for
+  // the arbiter. A group lies within one port as long as the links of a port
+  // are a multiple of 16. The eligible gate opens while any flag of its group
+  // is clear, because only a clear flag can be set by its compare.
+  localparam int LINKS_PER_GATE = 16;
+  localparam int FLAG_GATES = (NUM_LINKS + LINKS_PER_GATE - 1) / LINKS_PER_GATE;
+
+  logic [FLAG_GATES-1:0] flight_clk;
+  logic [FLAG_GATES-1:0] eligible_clk;
+
+  for (genvar group = 0; group < FLAG_GATES; group++) begin : g_flag_gate
+    localparam int FIRST = group * LINKS_PER_GATE;
+    localparam int LAST = (FIRST + LINKS_PER_GATE < NUM_LINKS) ? FIRST + LINKS_PER_GATE - 1 : NUM_LINKS - 1;
+    localparam int PORT = FIRST / LINKS_PER_PORT;
+
+    logic write_group;
+    logic win_group;
+
+    assign write_group = timer_write_valid && timer_write_link[8:4] == 5'(group);
+    assign win_group = port_contending[PORT] && port_candidate[PORT][8:4] == 5'(group);
+
+    htb_clock_gate u_flight_gate (
+      .clk       (clk),
+      .enable    (write_group || win_group),
+      .scan_en   (scan_en),
+      .gated_clk (flight_clk[group])
+    );
+
+    htb_clock_gate u_eligible_gate (
+      .clk       (clk),
+      .enable    (write_group || !(&eligible[LAST:FIRST])),
+      .scan_en   (scan_en),
+      .gated_clk (eligible_clk[group])
+    );
+  end
+
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     localparam int PORT = link / LINKS_PER_PORT;
 
@@ -87,7 +128,7 @@ module htb_timers #(
     // a time in the past half of the 21-bit circle has been reached
     assign distance = port_time[PORT] - timer;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge eligible_clk[link / LINKS_PER_GATE] or negedge rst_n) begin
       if (!rst_n) begin
         eligible[link] <= 1'b1;
       end else if (write_hit) begin
@@ -97,7 +138,7 @@ module htb_timers #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge flight_clk[link / LINKS_PER_GATE] or negedge rst_n) begin
       if (!rst_n) begin
         in_flight[link] <= 1'b0;
       end else if (win_hit) begin
