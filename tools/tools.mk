@@ -16,8 +16,9 @@ $(PIN) $(LAYOUT) -exit -threads $(THREADS) $(1)
 endef
 
 # Skew is bounded so that the tree builder does not spend it on slack, and port registers stay
-# near the mean arrival that port budgets count from.
-export CTS_ARGS = -max_skew 0.2
+# near the mean arrival that port budgets count from. At 0.2 ns the builder padded every free
+# branch to the depth of the gated ones.
+export CTS_ARGS = -max_skew 0.3
 
 # Repair after the tree changes only the cells of failing paths. Without this the layout tool
 # sizes every cell again at each repair, whether its path meets or not.
