@@ -171,9 +171,9 @@ $(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.t
 
 # each timing view read back against the port budgets; VIEWS names another folder of views
 # The mean clock latency of the link registers, from the clock pin, must stay within 50 ps of
-# the figure that the integration notes give the chip (Release 1.0's layout, run 14).
+# the figure that the integration notes give the chip (Release 1.1's layout, run 22).
 VIEWS ?= $(HANDOFF_DIR)
-LINK_LATENCY ?= ss_100C_1v60=3.844 ff_n40C_1v95=1.475
+LINK_LATENCY ?= ss_100C_1v60=3.933 ff_n40C_1v95=1.447
 handoff-check: $(HANDOFF_DIR)/done scripts/read_views.tcl
 	rm -f $(VIEWS)/views.rpt $(VIEWS)/logs/ports_*.tsv && mkdir -p $(VIEWS)/logs
 	failed=0; \

@@ -257,6 +257,95 @@ catches 30 of 30 and 20 of 20 with the new cases.
        other accesses
      - ``test=config`` (``held_once``)
 
+Second release findings
+-----------------------
+
+Release 1.0 and the logs of its clean rebuild were read again for the second
+release, whose limits add goals on power (199 mW) and cell area
+(1,000,000 um2). Five findings (F1 to F5) came out, and the clock gates of
+F3 brought three hazards (H1 to H3), each excluded by the change and covered
+by a named run. Records are those of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The placement estimate read +0.285 ns after the tree's repair and the
+       first global route -0.474 ns on 58 endpoints, so every repair before
+       global route was judged on an estimate 0.39 ns optimistic on average.
+     - major
+     - Signal wires are priced at 0.20 fF and 0.6 ohm per micron, fitted to
+       sign-off's extraction. Routes longer than their Steiner trees and the
+       maximum extraction rules were the cause, not congestion. The mean gap
+       fell to 0.166 ns, and a tail at the macro pins remains.
+     - ``make estimate-gap``, runs 14 and 21, record 12
+   * - F2
+     - Nothing repaired setup before the tree, whose first repair started
+       from -1.133 ns on 177 endpoints and resized 19,158 cells.
+     - major
+     - Setup is repaired at placement with the tree's expected skew and
+       variation (0.30 ns) and clock gate pins 0.6 ns early. Repairs after
+       the tree change only the cells of failing paths. Placement reads
+       +0.539 ns with that cost, and the tree opened 6 endpoints to
+       -0.080 ns.
+     - run 21, record 12
+   * - F3
+     - 8,115 of the 18,959 registers on ``clk`` took every clock edge, and
+       clock and register power were 34.1 and 40.4 mW of the 209.5 mW.
+     - major
+     - 171 shared gates over 4,928 registers of the per-entry arrays, 16
+       entries to a gate, estimated at 21.1 mW on the workload before the
+       RTL changed.
+     - record 10, power of the record run in record 13
+   * - F4
+     - The hand-off views derated their checks and not their delays, gave
+       ``rst_n`` setup arcs, came with the flow's parasitics, and were
+       compared with flat timing only on run 10.
+     - moderate
+     - Every arc carries the derate and the notes say the chip adds none,
+       ``rst_n`` has no arc, the views and the SPEF are sign-off's, and
+       ``make handoff-compare`` fails on a view more optimistic than the
+       block by over 10 ps.
+     - ``make handoff-check``, ``make handoff-compare``, records 11 and 13
+   * - F5
+     - ``make paths`` read port hold up to 15 ps below sign-off.
+     - minor
+     - The constraints pick the register nearest the mean clock arrival
+       while they are read, and the script read them before its
+       parasitics, so a gated register 17.9 ps early stood for the mean.
+       The script now reads the parasitics first, and agrees with sign-off
+       within 1 ps.
+     - ``make paths``, record 11
+   * - H1
+     - A register without reset that follows the slot bitmap
+       (``u_queue.group_found``, ``group_first``) behind a gate that stays
+       closed after a core reset would keep a full pool for ever.
+     - major
+     - Those registers stay on the free-running clock, and the bitmap keeps
+       its asynchronous reset to all free behind its gates.
+     - ``make reset-x`` (core reset with the pool full, then traffic, on
+       the RTL and the netlist)
+   * - H2
+     - A gate in a synchronizer, or on the port registers that hold the
+       block's worst hold paths.
+     - major
+     - Synchronizers, the ingress registers fed by ``enq_*`` and the egress
+       output registers have no gate.
+     - sign-off check ``crossings``, record 13
+   * - H3
+     - A gate enable that misses setup because the gate takes its clock
+       ahead of its registers.
+     - moderate
+     - Every enable comes from registers through a short decode, never from
+       the meter's color loop or macro read data.
+     - ``make paths`` (clock gate enable), record 13
+
 Model counterexamples
 ---------------------
 

@@ -566,7 +566,10 @@ more than that from one flow setting to the next (81,070 to 85,265 cells in
 runs 1 and 2 on one netlist), so 384 links, the nearest to 82,000 placed
 cells at the first placement, were kept. The frozen RTL gives 73,996 cells
 at synthesis. Run 12, with the macro input slew limit below, has 84,234
-after detailed placement and 92,556 in the final layout (record 08).
+after detailed placement and 92,556 in the final layout (record 08). The RTL
+of the second release, with the shared clock gates of the per-entry arrays,
+synthesizes to 73,201 cells at high effort, and run 21 has 83,984 after
+detailed placement and 88,454 in the final layout (record 12).
 
 Floorplan
 ---------
@@ -579,7 +582,9 @@ counting each flop at the size of its scan twin, and the 14 macros take
 4 rows (10.88 um) gives a die of 3,260.94 by 2,037.28 um, 6.64 mm2 at
 1.601:1, with a starting utilization of 54.9% for the first synthesis. The
 frozen RTL synthesizes to 902,752 um2 of cells counted the same way, which
-starts at 54.7% (runs 10 and 12).
+starts at 54.7% (runs 10 and 12). The second release keeps this outline,
+and its netlist takes 893,444 um2 of cells once the flops are scan flops,
+which starts at 54.6% (run 21, ``make layout-targets``).
 
 The macros stand in three rows at the north edge. The top row holds bank 0 of
 every 64-bit table, from west to east ``fm_b0_w0``, ``fm_b0_w1``,
@@ -665,6 +670,18 @@ ss_100C_1v60 and 0.160 ns at ff_n40C_1v95 (run 12, ``make check-macro-slew``).
      - empty time add and next eligible time
    * - timers
      - 21-bit compare per link from the port copy of the time base
+
+Before the clock tree is built the clocks are ideal, so setup repair at
+placement is charged with what the tree will cost. On the final layout of
+Release 1.0 the 398 worst endpoints lost 0.306 ns on average to skew and
+clock-path variation beyond the uncertainty (0.394 ns at the 90th
+percentile), and clock gates took their clock 0.48 to 0.66 ns ahead of their
+registers. Placement therefore repairs against 0.30 ns more setup uncertainty
+on ``clk`` (0.10 ns on ``hclk``) with every gate's clock pin 0.6 ns early,
+and aims at no worse than -0.48 ns, 5% of the period. Its wire estimate
+prices signal wires at 0.20 fF and 0.6 ohm per micron, at which it agrees with
+sign-off's extraction on average (record 12). The core clock tree's skew is
+bounded at 0.3 ns.
 
 The buffer manager's links have 4.3 ns of the period outside the block at
 each end, which leaves 5.3 ns inside: the enqueue handshake, ``enq_ready``,

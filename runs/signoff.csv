@@ -4,16 +4,16 @@ htb,bench_dequeue_cycles_per_descriptor,2
 htb,bench_enqueue_cycles_per_descriptor,2
 htb,bench_output_latency_cycles,5
 htb,bench_verdict_latency_cycles,7
-htb,cell_area_um2,1.03476e+06
+htb,cell_area_um2,990357
 htb,core_area_um2,6.5317e+06
 htb,die_area_um2,6.64345e+06
 htb,excepted_endpoints,354
 htb,exceptions,16
-htb,hold_slack_ns,0.118188
+htb,hold_slack_ns,0.113291
 htb,max_delays_ns,9.615
 htb,period_ns,9.615
-htb,power_mw,209.451
-htb,setup_slack_ns,0.456031
-htb,synth_cells,73982
-htb,timed_endpoints,86780
-htb,wire_length_um,5.46361e+06
+htb,power_mw,172.471
+htb,setup_slack_ns,0.263593
+htb,synth_cells,73187
+htb,timed_endpoints,87122
+htb,wire_length_um,5.58808e+06
