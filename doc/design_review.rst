@@ -346,6 +346,27 @@ by a named run. Records are those of ``runs/``.
        the meter's color loop or macro read data.
      - ``make paths`` (clock gate enable), record 13
 
+The draw that sign-off judges is taken from the RTL, so the clock gates
+changed it. On the new RTL it catches 28 of 30 and 19 of 20 mutants (runs 22
+and 23), above the bars of 26 and 14, and the testbench is locked for this
+release, so no bench case was added for the three that survive:
+
+* Bit 0 of link 378's age tag stuck at 1 (``u_shaper.tag_epoch``). A tag
+  written in an even link epoch then reads one epoch later than it is, so the
+  link can be marked old early and its bucket refilled in full. No run of the
+  bench observes it, and which sequence would was not traced.
+* The meter's old bits never reset (``u_meter.tag_old``). A flow's first
+  descriptor after reset is then metered from a last time of zero rather than
+  as an old flow, and no run of the bench observes the difference. The
+  four-state reset simulation was run with this mutant and passes.
+* The in-flight gate of group 13 opened on the inverted condition. The links
+  of that group are then never marked in flight, and, as for the third
+  draw's survivor, a link's port is held out for 10 cycles while the link is
+  in flight for 7, so the flag never decides a win.
+
+None of the three was proved equivalent or killed by a test of the project's
+own.
+
 Model counterexamples
 ---------------------
 

@@ -64,8 +64,8 @@ each direction with a maximum delay of one ``clk`` period, so no chip-level
 exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
 
-The insertion delay below is measured on the final layout of Release 1.0
-(run 14) with the parasitics that sign-off extracts and times with. It
+The insertion delay below is measured on the final layout of Release 1.1
+(run 22) with the parasitics that sign-off extracts and times with. It
 counts from each clock pin, driven by a ``sky130_fd_sc_hd__buf_4`` as the
 constraints assume, to every sink. The delay of a sink is the midpoint of
 its early and late arrival, which takes out the 5% derates. It is the same
@@ -84,61 +84,64 @@ its outputs. ``make handoff`` prints these figures and writes them to
      - ff_n40C_1v95, min / mean / max
    * - ``clk``
      - 18,867 registers
-     - 3.679 / 3.841 / 3.968 ns
-     - 1.382 / 1.447 / 1.513 ns
+     - 3.644 / 3.920 / 4.139 ns
+     - 1.317 / 1.436 / 1.512 ns
    * - ``clk``
      - 408 link registers, among them
-     - 3.730 / 3.844 / 3.920 ns
-     - 1.424 / 1.475 / 1.513 ns
+     - 3.696 / 3.933 / 4.079 ns
+     - 1.377 / 1.447 / 1.495 ns
    * - ``clk``
      - 28 clock pins of the 14 macros
-     - 3.348 / 3.785 / 4.015 ns
-     - 1.230 / 1.418 / 1.504 ns
+     - 3.451 / 3.619 / 3.900 ns
+     - 1.247 / 1.314 / 1.402 ns
    * - ``hclk``
      - 92 registers
-     - 0.873 / 0.877 / 0.879 ns
-     - 0.330 / 0.337 / 0.339 ns
+     - 0.648 / 0.650 / 0.653 ns
+     - 0.265 / 0.266 / 0.268 ns
 
 The port budgets count from the mean at the registers. They hold if the chip
 clocks the registers at the far end of each port that long after the
-block's clock pin, 3.841 ns at ss_100C_1v60 and 1.447 ns at ff_n40C_1v95
-for ``clk``. The link registers lie 3 ps and 28 ps later than that mean. The
-timing views give the earliest and the latest derated arrival at the sinks as
-their clock tree paths.
+block's clock pin, 3.920 ns at ss_100C_1v60 and 1.436 ns at ff_n40C_1v95
+for ``clk``. The link registers lie 13 ps and 11 ps later than that mean.
+The timing views give the earliest and the latest derated arrival at the
+sinks as their clock tree paths.
 
-The notes of Release 1.0 gave 3.679 ns and 1.368 ns, taken from the flow's
-own extraction with an ideal edge at the clock pin. The same layout, measured
-as above, gives later figures:
+Change for the chip
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 moves the clock tree of ``clk``. The per-entry arrays now sit
+behind shared clock gates, and the tree's skew bound is 0.3 ns. Measured the
+same way, the mean delay of the link registers moves as follows:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20 20
 
-   * - Mean ``clk`` delay
+   * - Mean ``clk`` delay of the link registers
      - ss_100C_1v60
      - ff_n40C_1v95
-   * - all registers, the notes of Release 1.0
-     - 3.679 ns
-     - 1.368 ns
-   * - all registers, sign-off's parasitics
-     - 3.763 ns
-     - 1.426 ns
-   * - all registers, clock pin driven as assumed
-     - 3.841 ns
-     - 1.447 ns
-   * - link registers
+   * - Release 1.0 (run 14)
      - 3.844 ns
      - 1.475 ns
+   * - Release 1.1 (run 22)
+     - 3.933 ns
+     - 1.447 ns
+   * - change
+     - +89 ps
+     - -28 ps
 
-A chip balanced to the figures of Release 1.0 clocks the buffer manager's
-registers 79 ps early at ff_n40C_1v95 against the mean that the budgets count
-from. The link inputs lose that much hold margin, so the worst of them
-(``enq_data[22]``, +0.119 ns through the views) keeps only +0.040 ns, while the
-link outputs gain 79 ps of hold margin. At ss_100C_1v60 the link outputs lose
-162 ps of setup margin (+1.686 ns becomes +1.524 ns). The chip must therefore
-be balanced to the figures above. ``make handoff-check`` fails if the mean
-delay of the link registers moves more than 50 ps from 3.844 ns and
-1.475 ns, so that a new layout either keeps these figures or states its own.
+The fast corner moves by less than 50 ps, the slow corner by more. A chip
+balanced to the figures of Release 1.0 clocks the buffer manager's registers
+28 ps late at ff_n40C_1v95 against the block's link registers. The link
+inputs then gain 28 ps of hold margin and the link outputs lose it, so the
+worst link output keeps +0.178 ns of the +0.206 ns that the views give, and
+the worst link input has +0.176 ns. At ss_100C_1v60 the buffer manager's
+registers are 89 ps early, which costs the link outputs 89 ps of setup
+(+1.470 ns becomes +1.381 ns) and gives the inputs as much. The chip should
+be balanced to the figures of Release 1.1. ``make handoff-check`` fails if
+the mean delay of the link registers moves more than 50 ps from 3.933 ns and
+1.447 ns, so that a later layout either keeps these figures or states its
+own.
 
 Resets, modes and straps
 ------------------------
@@ -185,7 +188,9 @@ met5 straps, where the chip's met5 straps must land. They run east to west
 from x = 10.12 um to 3,250.82 um and are 1.6 um wide. The straps of each net
 repeat every 54.4 um, and each ``vssd1`` strap lies 27.2 um above a
 ``vccd1`` strap. The positions below are the strap centres in the block's
-coordinates, as the abstract of Release 1.0 (run 14) gives them.
+coordinates, as the abstracts of Release 1.0 (run 14) and Release 1.1
+(run 22) give them. Every pin shape is the same in both, and only the
+antenna figures of the signal pins differ.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +281,8 @@ The views leave out the constraints' exceptions that name a clock as their
 end. These are the bounds of the clock crossings inside the block, and no
 port arc crosses between the clocks.
 
-The table below gives the port timing of the hand-off views of Release 1.0's
-layout (run 14), as ``make handoff-check`` reads them back. Each view is read
+The table below gives the port timing of the hand-off views of Release 1.1's
+layout (run 22), as ``make handoff-check`` reads them back. Each view is read
 alone into a wrapper netlist with the mode's clocks at its ports, driven as
 the inputs are. The budgets are set as external delays from a virtual clock,
 whose latency is the arrival at the block's clock pin plus the mean register
@@ -301,148 +306,148 @@ inputs (``enq_data[63:54]`` and ``htrans[0]``) have no arc and are left out.
      - Hold slack (ns)
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ss_100C_1v60
-     - 0.450
-     - 2.939
+     - 0.282
+     - 3.115
      - 4.3
-     - 0.513
-     - 0.663
+     - 0.580
+     - 0.582
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ss_100C_1v60
-     - 7.104
-     - 4.813
+     - 7.375
+     - 4.992
      - 4.3
-     - 1.686
-     - 0.589
+     - 1.470
+     - 0.710
    * - ``pause[*]`` in
      - ss_100C_1v60
-     - -1.324
-     - 2.931
+     - -1.551
+     - 2.884
      - 5.2
-     - 1.390
-     - 0.750
+     - 1.535
+     - 0.793
    * - AHB-Lite in
      - ss_100C_1v60
-     - 3.110
-     - 0.066
+     - 3.123
+     - -0.153
      - 8.0
-     - 7.346
-     - 0.737
+     - 7.562
+     - 0.743
    * - AHB-Lite out
      - ss_100C_1v60
-     - 3.501
-     - 2.394
+     - 3.114
+     - 2.112
      - 8.0
-     - 8.802
-     - 1.339
+     - 8.962
+     - 1.307
    * - ``hresetn`` release
      - ss_100C_1v60
-     - 0.071
-     - 0.634
+     - 1.433
+     - -0.182
      - 8.0
-     - 10.253
-     - 0.274
+     - 9.256
+     - 0.763
    * - ``scan_in``, chains 0 to 7
      - ss_100C_1v60
-     - -1.229
-     - 2.964
+     - -0.868
+     - 3.213
      - 4.3
-     - 2.193
-     - 0.635
+     - 1.752
+     - 0.467
    * - ``scan_out``, chains 0 to 7
      - ss_100C_1v60
-     - 7.042
-     - 5.233
+     - 7.252
+     - 5.324
      - 4.3
-     - 1.748
-     - 1.009
+     - 1.593
+     - 1.042
    * - ``scan_in``, chain 8
      - ss_100C_1v60
-     - 0.371
-     - 0.087
+     - 0.569
+     - -0.136
      - 8.0
-     - 10.072
-     - 0.719
+     - 10.114
+     - 0.727
    * - ``scan_out``, chain 8
      - ss_100C_1v60
-     - 2.571
-     - 2.108
+     - 2.828
+     - 2.459
      - 8.0
-     - 9.731
-     - 1.053
+     - 9.248
+     - 1.655
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ff_n40C_1v95
      - -0.103
-     - 1.206
+     - 1.176
      - 4.3
-     - 3.598
-     - 0.119
+     - 3.601
+     - 0.148
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ff_n40C_1v95
-     - 2.553
-     - 1.802
+     - 2.540
+     - 1.811
      - 4.3
-     - 3.898
-     - 0.171
+     - 3.889
+     - 0.206
    * - ``pause[*]`` in
      - ff_n40C_1v95
-     - -0.593
-     - 1.125
+     - -0.642
+     - 1.099
      - 5.2
-     - 3.187
-     - 0.230
+     - 3.250
+     - 0.216
    * - AHB-Lite in
      - ff_n40C_1v95
-     - 0.828
-     - 0.099
+     - 0.793
+     - 0.031
      - 8.0
-     - 10.209
-     - 0.179
+     - 10.315
+     - 0.181
    * - AHB-Lite out
      - ff_n40C_1v95
-     - 1.194
-     - 0.868
+     - 1.070
+     - 0.769
      - 8.0
-     - 10.556
-     - 0.428
+     - 10.608
+     - 0.409
    * - ``hresetn`` release
      - ff_n40C_1v95
-     - 0.069
-     - 0.198
+     - 0.531
+     - -0.078
      - 8.0
-     - 10.917
-     - 0.120
+     - 10.578
+     - 0.286
    * - ``scan_in``, chains 0 to 7
      - ff_n40C_1v95
-     - -0.585
-     - 1.167
+     - -0.445
+     - 1.174
      - 4.3
-     - 4.080
-     - 0.158
+     - 3.952
+     - 0.143
    * - ``scan_out``, chains 0 to 7
      - ff_n40C_1v95
-     - 2.597
-     - 1.913
+     - 2.562
+     - 1.912
      - 4.3
-     - 3.854
-     - 0.282
+     - 3.867
+     - 0.306
    * - ``scan_in``, chain 8
      - ff_n40C_1v95
-     - 0.044
-     - 0.088
+     - 0.110
+     - 0.016
      - 8.0
-     - 10.988
-     - 0.190
+     - 10.997
+     - 0.196
    * - ``scan_out``, chain 8
      - ff_n40C_1v95
-     - 0.898
-     - 0.757
+     - 0.990
+     - 0.860
      - 8.0
-     - 10.852
-     - 0.317
+     - 10.687
+     - 0.500
 
 The ``shift`` views give every port the same setup, hold and clock-to-output
 times as the ``func`` views. Against the 8 ns budgets of ``shift`` the least
-setup slack is +26.287 ns (link inputs at ss_100C_1v60), and each hold slack
+setup slack is +26.354 ns (link inputs at ss_100C_1v60), and each hold slack
 equals that of ``func``. ``hresetn`` is held inactive in ``shift``.
 
 ``make handoff-compare`` times the same ports in the block's own timing, flat,
@@ -451,7 +456,7 @@ sign-off does. For each port it takes the worst path that starts or ends at
 the port and compares its slack with the slack through the view. A positive
 difference means that the view reads more slack than the block has, so the
 view is optimistic there. The table gives the worst slack of each group on
-both sides and their difference, for Release 1.0's layout (run 14).
+both sides and their difference, for Release 1.1's layout (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -467,177 +472,175 @@ both sides and their difference, for Release 1.0's layout (run 14).
      - Difference (ns)
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ss_100C_1v60
-     - 0.513
-     - 0.510
-     - +0.003
-     - 0.663
-     - 0.666
-     - -0.003
+     - 0.581
+     - 0.574
+     - +0.007
+     - 0.582
+     - 0.589
+     - -0.007
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ss_100C_1v60
-     - 1.686
-     - 1.846
-     - -0.160
-     - 0.589
-     - 0.742
-     - -0.153
+     - 1.470
+     - 1.723
+     - -0.253
+     - 0.710
+     - 0.790
+     - -0.080
    * - ``pause[*]`` in
      - ss_100C_1v60
-     - 1.391
-     - 1.387
-     - +0.003
-     - 0.750
-     - 0.751
-     - -0.001
+     - 1.535
+     - 1.528
+     - +0.007
+     - 0.793
+     - 0.801
+     - -0.008
    * - AHB-Lite in
      - ss_100C_1v60
-     - 7.346
-     - 7.345
-     - +0.001
-     - 0.737
-     - 0.738
-     - -0.001
+     - 7.562
+     - 7.560
+     - +0.002
+     - 0.743
+     - 0.745
+     - -0.002
    * - AHB-Lite out
      - ss_100C_1v60
-     - 8.802
-     - 8.874
-     - -0.072
-     - 1.339
-     - 1.407
-     - -0.068
+     - 8.962
+     - 9.037
+     - -0.075
+     - 1.307
+     - 1.363
+     - -0.055
    * - ``hresetn`` release
      - ss_100C_1v60
-     - 10.253
-     - 10.260
-     - -0.007
-     - 0.274
-     - 0.268
-     - +0.006
+     - 9.256
+     - 9.254
+     - +0.002
+     - 0.763
+     - 0.765
+     - -0.002
    * - ``scan_in``, chains 0 to 7
      - ss_100C_1v60
-     - 2.193
-     - 2.190
-     - +0.003
-     - 0.635
-     - 0.638
-     - -0.003
+     - 1.752
+     - 1.745
+     - +0.007
+     - 0.467
+     - 0.474
+     - -0.007
    * - ``scan_out``, chains 0 to 7
      - ss_100C_1v60
-     - 1.748
-     - 1.832
-     - -0.083
-     - 1.009
-     - 1.073
-     - -0.064
+     - 1.593
+     - 1.689
+     - -0.096
+     - 1.042
+     - 1.325
+     - -0.283
    * - ``scan_in``, chain 8
      - ss_100C_1v60
-     - 10.072
-     - 10.071
-     - +0.001
-     - 0.719
-     - 0.720
-     - -0.001
+     - 10.114
+     - 10.112
+     - +0.002
+     - 0.727
+     - 0.729
+     - -0.002
    * - ``scan_out``, chain 8
      - ss_100C_1v60
-     - 9.731
-     - 9.831
-     - -0.100
-     - 1.053
-     - 1.147
-     - -0.094
+     - 9.248
+     - 9.307
+     - -0.059
+     - 1.655
+     - 1.709
+     - -0.055
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ff_n40C_1v95
+     - 3.601
      - 3.598
-     - 3.597
-     - +0.001
-     - 0.119
-     - 0.120
-     - -0.001
+     - +0.003
+     - 0.148
+     - 0.151
+     - -0.003
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ff_n40C_1v95
-     - 3.898
-     - 3.927
-     - -0.029
-     - 0.171
-     - 0.197
-     - -0.026
+     - 3.889
+     - 3.925
+     - -0.035
+     - 0.206
+     - 0.234
+     - -0.028
    * - ``pause[*]`` in
      - ff_n40C_1v95
-     - 3.187
-     - 3.186
-     - +0.001
-     - 0.231
-     - 0.231
-     - -0.000
+     - 3.250
+     - 3.246
+     - +0.004
+     - 0.216
+     - 0.220
+     - -0.004
    * - AHB-Lite in
      - ff_n40C_1v95
-     - 10.209
-     - 10.208
-     - +0.000
-     - 0.179
-     - 0.179
-     - -0.000
+     - 10.315
+     - 10.314
+     - +0.001
+     - 0.181
+     - 0.182
+     - -0.001
    * - AHB-Lite out
      - ff_n40C_1v95
-     - 10.556
-     - 10.584
-     - -0.028
-     - 0.428
-     - 0.455
-     - -0.028
+     - 10.608
+     - 10.631
+     - -0.024
+     - 0.409
+     - 0.430
+     - -0.021
    * - ``hresetn`` release
      - ff_n40C_1v95
-     - 10.917
-     - 10.919
-     - -0.002
-     - 0.120
-     - 0.118
-     - +0.002
+     - 10.578
+     - 10.577
+     - +0.001
+     - 0.286
+     - 0.287
+     - -0.001
    * - ``scan_in``, chains 0 to 7
      - ff_n40C_1v95
-     - 4.080
-     - 4.078
-     - +0.001
-     - 0.158
-     - 0.160
-     - -0.001
+     - 3.952
+     - 3.949
+     - +0.004
+     - 0.143
+     - 0.147
+     - -0.004
    * - ``scan_out``, chains 0 to 7
      - ff_n40C_1v95
-     - 3.854
-     - 3.883
-     - -0.029
-     - 0.282
-     - 0.323
-     - -0.041
+     - 3.867
+     - 3.903
+     - -0.035
+     - 0.306
+     - 0.335
+     - -0.028
    * - ``scan_in``, chain 8
      - ff_n40C_1v95
-     - 10.988
-     - 10.987
-     - +0.000
-     - 0.190
-     - 0.191
-     - -0.000
+     - 10.997
+     - 10.996
+     - +0.001
+     - 0.196
+     - 0.197
+     - -0.001
    * - ``scan_out``, chain 8
      - ff_n40C_1v95
-     - 10.852
-     - 10.880
-     - -0.028
-     - 0.317
-     - 0.344
-     - -0.027
+     - 10.687
+     - 10.710
+     - -0.023
+     - 0.500
+     - 0.520
+     - -0.021
 
-The ``shift`` rows give the same differences. The inputs agree within 3 ps
-on both sides. The outputs read 26 to 163 ps less slack through the views,
+The ``shift`` rows give the same differences. The inputs agree within 8 ps
+on both sides, and the views read up to 7 ps more setup slack at the inputs
+at ss_100C_1v60. The outputs read 21 to 253 ps less slack through the views,
 so the views are pessimistic there, and the block's own timing is the
 optimistic side. The timer credits an output path with the clock tree that
-its register shares with the reference register of the budget (0.154 ns on
-``deq_data[30]`` at ss_100C_1v60), although the register at the far end of
-the port is clocked through the chip's tree. The view has no such common
-path, and its slacks are the ones that the chip will see. The only optimistic
-differences are those of ``hresetn`` hold, +6 ps at ss_100C_1v60 and +2 ps at
-ff_n40C_1v95, where the view lumps the wire of the pin into its capacitance
-and the assumed driver is 4 ps slower into it. The check allows a view 10 ps
-of optimism on any port.
+its register shares with the reference register of the budget, although the
+register at the far end of the port is clocked through the chip's tree. The
+view has no such common path, and its slacks are the ones that the chip will
+see. The check allows a view 10 ps of optimism on any port. Release 1.0's
+layout (run 14, record 11) gave differences of the same kind, at most +6 ps.
 
 Macros
 ------
@@ -650,8 +653,8 @@ therefore rest on that view and are estimates.
 
 The view's tables end at 0.04 ns of input slew. Every macro input pin but
 the clocks is held to 0.5 ns of slew, the view's default limit, at both
-corners. The worst slew at these pins in run 12 is 0.356 ns at
-ss_100C_1v60 and 0.160 ns at ff_n40C_1v95 (``make check-macro-slew``).
+corners. The worst slew at these pins in run 22 is 0.372 ns at
+ss_100C_1v60 and 0.166 ns at ff_n40C_1v95 (``make check-macro-slew``).
 
 Hand-off views
 --------------
