@@ -191,14 +191,20 @@ Sign-off's power check on the workload for the runs that decided something,
 in mW, with the cell area of the same layout. Run 22 is the whole sign-off
 of run 21's layout:
 
-=====  ========  ========  ==========  =============  ======  ==========  ============
-Run    Clock     Register  Logic       Macros         Total   Cell area   Setup, hold
-=====  ========  ========  ==========  =============  ======  ==========  ============
-14     34.14     40.35     22.90       112.06         209.5   1,034,756   +0.456, +0.118
-17     26.32     18.03     22.34       112.07         178.8   1,006,904   +0.146, +0.120
-20     20.11     18.03     22.32       112.06         172.5   978,277     +0.200, +0.103
-22     19.83     18.07     22.50       112.07         172.5   990,357     +0.264, +0.113
-=====  ========  ========  ==========  =============  ======  ==========  ============
+=====  ======  ========  ======  ======  ======  ==========  ======  ==============
+Run    Clock   Register  Logic   Macros  Total   Cell area   Cells   Setup, hold
+=====  ======  ========  ======  ======  ======  ==========  ======  ==============
+14     34.14   40.35     22.90   112.06  209.5   1,034,756   92,556  +0.456, +0.118
+19     26.32   18.03     22.34   112.07  178.8   998,390     88,124  +0.146, +0.120
+20     20.11   18.03     22.32   112.06  172.5   978,277     86,148  +0.200, +0.103
+22     19.83   18.07     22.50   112.07  172.5   990,357     88,454  +0.264, +0.113
+=====  ======  ========  ======  ======  ======  ==========  ======  ==============
+
+The final layout of run 22 (the macros in three rows at the north, the
+logic below them, the pins on the south edge):
+
+.. image:: htb_layout.png
+   :width: 600
 
 Not done
 --------

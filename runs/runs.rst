@@ -26,9 +26,9 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 14    09      sign-off         release sign-off  +0.456     0         +0.118     2         0     92,556  58%
 15    12      GDS              sign-off          +0.232     0         +0.127     n/a       n/a   91,913  n/a
 16    12      GDS              sign-off          +0.169     0         +0.119     n/a       n/a   87,392  n/a
-17    12      GDS              sign-off          +0.146     0         +0.120     n/a       n/a   89,811  n/a
+17    12      GDS              extraction        +0.028     0         +0.127     n/a       n/a   89,811  n/a
 18    12      GDS              extraction        +0.023     0         +0.126     n/a       n/a   88,656  n/a
-19    12      GDS              extraction        +0.018     0         +0.128     n/a       n/a   88,124  n/a
+19    12      GDS              sign-off          +0.146     0         +0.120     n/a       n/a   88,124  n/a
 20    12      GDS              sign-off          +0.200     0         +0.103     n/a       n/a   86,148  n/a
 21    12      GDS              extraction        +0.013     0         +0.110     1         n/a   88,454  57%
 22    13      sign-off         sign-off, whole   +0.264     0         +0.113     1         0     88,454  57%
@@ -53,6 +53,6 @@ effort, run 17 the RTL with the shared clock gates of record 10, and run 18
 the stronger gate cell. Run 19 gave placement's spare slack back for area,
 run 20 added a skew bound of 0.3 ns to that, and run 21 is the flow as kept,
 with the skew bound and without giving slack back. Their overflow and
-utilization were not kept, and the slack of runs 18, 19 and 21 is the flow's
+utilization were not kept, and the slack of runs 17, 18 and 21 is the flow's
 extraction, which reads about 0.2 ns below sign-off. Run 22 is the whole
 sign-off of run 21's layout.
