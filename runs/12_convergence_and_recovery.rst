@@ -97,8 +97,10 @@ specification's goal of 1,000,000 um2:
   cell (run 18), and the tree's skew bound is 0.3 ns in place of 0.2 ns
   (run 21): 3,016 clock cells, 34,748 um2, 3.67 to 3.91 ns.
 * Power recovery at global route sizes down cells with slack to the margin.
-  It gave back 1,500 to 18,000 um2, depending on how much the repairs before
-  it had sized up.
+  On a trial database whose repair after the tree had sized every cell it gave
+  back 18,000 um2. In run 21, where the repairs after the tree change only
+  failing paths, it changed no cell, and it stays in the flow for a layout
+  whose repairs size up more.
 
 Two tries were dropped. Copies of the clock gates made by the tree builder
 left the area at 1,000,542 um2 and the insertion delay at 4.41 to 4.53 ns.
