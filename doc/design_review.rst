@@ -353,19 +353,24 @@ release, so no bench case was added for the three that survive:
 
 * Bit 0 of link 378's age tag stuck at 1 (``u_shaper.tag_epoch``). A tag
   written in an even link epoch then reads one epoch later than it is, so the
-  link can be marked old early and its bucket refilled in full. No run of the
-  bench observes it, and which sequence would was not traced.
+  link is marked old one epoch late. Sent early in epoch 0 and again late in
+  epoch 2, the link takes an empty time more than 2^20 cycles old as about
+  600,000 cycles ahead and holds its next descriptor that long. No run of the
+  bench observes it, and the age tag test does.
 * The meter's old bits never reset (``u_meter.tag_old``). A flow's first
   descriptor after reset is then metered from a last time of zero rather than
   as an old flow, and no run of the bench observes the difference. The
-  four-state reset simulation was run with this mutant and passes.
+  four-state reset simulation was run with this mutant and passes. The age
+  tag test gives every flow a profile that refills 1/256 byte a tick, and
+  the mutant then drops every first descriptor as red.
 * The in-flight gate of group 13 opened on the inverted condition. The links
   of that group are then never marked in flight, and, as for the third
   draw's survivor, a link's port is held out for 10 cycles while the link is
   in flight for 7, so the flag never decides a win.
 
-None of the three was proved equivalent or killed by a test of the project's
-own.
+The age tag test (``make age-tags``) kills the first two and fails on each
+in ``make age-tags-mutants``. The third was neither proved equivalent nor
+killed.
 
 Model counterexamples
 ---------------------
