@@ -12,6 +12,7 @@ module reset_x_tb;
   localparam int OVERFLOW = 32;
   localparam int TRAFFIC = 64;
   localparam int DRAIN_CYCLES = 600;
+  localparam int SEND_LIMIT = 100;
   localparam bit [31:0] ID_VALUE = 32'h4854_4201;
 
   logic        clk = 1'b0;
@@ -116,9 +117,12 @@ module reset_x_tb;
     end
   end
 
-  // one descriptor, held until the core takes it
+  // one descriptor, held until the core takes it or for at most SEND_LIMIT cycles
+  int refused = 0;
+
   task automatic send(input int index);
     int link;
+    int waited;
     link = (index % 8) * LINKS_PER_PORT + (index / 8) % LINKS_PER_PORT;
     @(negedge clk);
     enq_valid = 1'b1;
@@ -128,8 +132,13 @@ module reset_x_tb;
     enq_data[35:33] = 3'(link / LINKS_PER_PORT);
     enq_data[44:36] = 9'(index % SLOTS);
     enq_data[53:45] = 9'(link);
-    while (enq_ready !== 1'b1)
+    waited = 0;
+    while (enq_ready !== 1'b1 && waited < SEND_LIMIT) begin
       @(negedge clk);
+      waited++;
+    end
+    if (enq_ready !== 1'b1)
+      refused++;
     @(negedge clk);
     enq_valid = 1'b0;
   endtask
@@ -231,8 +240,9 @@ module reset_x_tb;
     for (int index = 0; index < TRAFFIC; index++)
       send(SLOTS + OVERFLOW + index);
     repeat (DRAIN_CYCLES) @(posedge clk);
-    $display("after a core reset with the pool full: %0d of %0d sent, %0d dropped", sent, TRAFFIC, released);
-    if (sent != TRAFFIC || released != 0 || unknown_data != 0)
+    $display("after a core reset with the pool full: %0d of %0d sent, %0d dropped, %0d not taken",
+             sent, TRAFFIC, released, refused);
+    if (sent != TRAFFIC || released != 0 || unknown_data != 0 || refused != 0)
       failures++;
 
     $display("%0d samples with an unknown control output", unknown_samples);
