@@ -565,7 +565,7 @@ cells and its first placement 81,070 (run 1 of the run table). One step of
 more than that from one flow setting to the next (81,070 to 85,265 cells in
 runs 1 and 2 on one netlist), so 384 links, the nearest to 82,000 placed
 cells at the first placement, were kept. The frozen RTL gives 73,996 cells
-at synthesis. Run 12, with the macro input slew limit below, has 84,234
+at synthesis, and with the clock gates of the per-entry arrays 74,115. Run 12, with the macro input slew limit below, has 84,234
 after detailed placement and 92,556 in the final layout (record 08).
 
 Floorplan
@@ -579,7 +579,8 @@ counting each flop at the size of its scan twin, and the 14 macros take
 4 rows (10.88 um) gives a die of 3,260.94 by 2,037.28 um, 6.64 mm2 at
 1.601:1, with a starting utilization of 54.9% for the first synthesis. The
 frozen RTL synthesizes to 902,752 um2 of cells counted the same way, which
-starts at 54.7% (runs 10 and 12).
+starts at 54.7% (runs 10 and 12), and the RTL with the clock gates of the
+per-entry arrays to 906,113 um2, which also starts at 54.7% (run 15).
 
 The macros stand in three rows at the north edge. The top row holds bank 0 of
 every 64-bit table, from west to east ``fm_b0_w0``, ``fm_b0_w1``,

@@ -24,6 +24,7 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 12    08      GDS              sign-off          +0.456     0         +0.118     2         0     92,556  58%
 13    08      sign-off         sign-off, whole   +0.456     0         +0.118     2         0     92,556  58%
 14    09      sign-off         release sign-off  +0.456     0         +0.118     2         0     92,556  58%
+15    10      GDS              sign-off          +0.350     0         +0.113     1         0     87,924  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -34,4 +35,6 @@ sign-off of run 10's layout, in which the kit's DRC and LVS were also clean. Run
 input pin to 0.5 ns of slew, which moved the placement, and its slack was
 taken from sign-off's timing checks alone. Run 13 rebuilt run 12 from a clean
 clone, byte for byte, and is its whole sign-off. Run 14 is the release sign-off
-of Release 1.0 from a clean clone, with the same layout.
+of Release 1.0 from a clean clone, with the same layout. Run 15 is the layout
+of the RTL with the clock gates of record 10, with its slack and power taken
+from sign-off's slack and power checks alone.
