@@ -12,6 +12,9 @@ UTILIZATION = (0.50, 0.65)
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 CORE_CHAINS = 8
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds)_\d+$")
+# Timing repair at placement may put inverter pairs on a scan path. The chain's polarity is left
+# to the scan shift simulation.
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 
 
 def pin_order():
@@ -67,14 +70,20 @@ def clock_port(net, depth=0):
 
 
 def through_buffers(net):
-    """The net and every net that buffers of it drive."""
+    """The net and every net that buffers and inverters of it drive."""
     nets = [net]
     for current in nets:
         for iterm in current.getITerms():
             inst = iterm.getInst()
-            if iterm.getMTerm().getName() != "A" or not BUFFER.search(inst.getMaster().getName()):
+            if iterm.getMTerm().getName() != "A":
                 continue
-            out = inst.findITerm("X").getNet()
+            master = inst.getMaster().getName()
+            if BUFFER.search(master):
+                out = inst.findITerm("X").getNet()
+            elif INVERTER.search(master):
+                out = inst.findITerm("Y").getNet()
+            else:
+                continue
             if out is not None and out not in nets and len(nets) < 256:
                 nets.append(out)
     return nets
