@@ -82,7 +82,37 @@ view than in the block.
 Release run
 -----------
 
-RELEASE_SECTION
+Run 23 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``6eeb4b4`` with an empty build folder, on 8 cores in 2,246 s. The flow
+rebuilt the synthesized netlist and the final DEF of run 22 byte for byte,
+and the project's own checks gave the same lines as above. The sign-off
+command applied the release bars, under which an open item fails:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 186 s
+   PASS  coverage     4 of 4 items passed, 390 s
+   PASS  slack        42 of 42 items passed, 469 s
+   PASS  power        4 of 4 items passed, 658 s
+   PASS  lvs          10 of 10 items passed, 1101 s
+   PASS  mutants      2 of 2 items passed, 1262 s
+   PASS  drc          3 of 3 items passed, 1943 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS htb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The hand-off views were then written from the run's parasitics, and
+``make handoff-check`` and ``make handoff-compare`` passed with the figures of
+the integration notes: the link registers at 3.933 ns and 1.447 ns, and no
+port more than 7 ps more optimistic through a view than in the block.
+
+After the release commit the scan chain trace of the floorplan check was
+taught to follow inverter pairs, which the setup repair at placement now puts
+on some scan paths. The check had never run on this layout before the first
+CI run of the release commit, where it failed on every core chain although the
+scan shift simulation passed on all nine. The reset simulation's waits were
+bounded, and the age tag test was added, in the same later commits.
 
 Not checked
 -----------

@@ -32,6 +32,7 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 20    12      GDS              sign-off          +0.200     0         +0.103     n/a       n/a   86,148  n/a
 21    12      GDS              extraction        +0.013     0         +0.110     1         n/a   88,454  57%
 22    13      sign-off         sign-off, whole   +0.264     0         +0.113     1         0     88,454  57%
+23    13      sign-off         release sign-off  +0.264     0         +0.113     1         0     88,454  57%
 24    10      GDS              sign-off          +0.350     0         +0.113     1         0     87,924  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
 
@@ -56,7 +57,8 @@ run 20 added a skew bound of 0.3 ns to that, and run 21 is the flow as kept,
 with the skew bound and without giving slack back. Their overflow and
 utilization were not kept, and the slack of runs 17, 18 and 21 is the flow's
 extraction, which reads about 0.2 ns below sign-off. Run 22 is the whole
-sign-off of run 21's layout.
+sign-off of run 21's layout, and run 23 the release sign-off of Release 1.1
+from a clean clone, with the same layout.
 Run 24 came before runs 17 to 22 but is numbered after them: it is the RTL
 with the clock gates of record 10 on the flow of Release 1.0, with its slack
 and power taken from sign-off's slack and power checks alone.
