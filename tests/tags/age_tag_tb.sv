@@ -235,7 +235,7 @@ module age_tag_tb;
     return (index % 8) * LINKS_PER_PORT + (index / 8) % LINKS_PER_PORT;
   endfunction
 
-  // every handle in [first, first + count) must leave within limit cycles of its acceptance
+  // every handle accepted in [first, first + count) must leave within limit cycles of it
   task automatic wait_sent(input int first, input int count, input int limit, input string what,
                            output int worst);
     int last;
@@ -248,11 +248,14 @@ module age_tag_tb;
       @(posedge clk);
       pending = 0;
       for (int handle = first; handle < first + count; handle++)
-        if (!sent_cycle.exists(handle) && !released_cycle.exists(handle))
+        if (accept_cycle.exists(handle) && !sent_cycle.exists(handle)
+            && !released_cycle.exists(handle))
           pending++;
     end while (pending != 0 && cycle < last + limit);
     worst = 0;
     for (int handle = first; handle < first + count; handle++) begin
+      if (!accept_cycle.exists(handle))
+        continue;
       if (released_cycle.exists(handle))
         fail($sformatf("%s: handle %04h dropped", what, handle));
       else if (!sent_cycle.exists(handle))
@@ -351,6 +354,108 @@ module age_tag_tb;
     flow_round(1);
   endtask
 
+  // link tags next to a busy neighbor
+  // The quiet half of the links sends in epoch 0 only and the busy half in epochs 0 and 1, so
+  // every group of 16 links takes tag writes in epoch 1 for links other than its quiet ones. A
+  // quiet link must still turn old at the start of epoch 2, and its second descriptor late in
+  // epoch 2 must wait only for the first one's debit. The halves swap after a core reset.
+  task automatic link_neighbor_half(input int half);
+    int worst;
+    for (int link = 0; link < NUM_LINKS; link++)
+      reg_write(16'h2000 + 16'(8 * link), 32'h0000_0100);
+    for (int index = 0; index < NUM_LINKS; index++)
+      send(index, spread_link(index), index % FLOWS, 44);
+    wait_sent(0, NUM_LINKS, LINK_LIMIT, $sformatf("half %0d, epoch 0", half), worst);
+
+    reg_write(ADDR_TIME, LINK_EPOCH_STEPS[0]);
+    repeat (20) @(posedge clk);
+    for (int index = 0; index < NUM_LINKS; index++)
+      if (spread_link(index) % 2 != half)
+        send(LINK_ROUND + index, spread_link(index), index % FLOWS, 44);
+    wait_sent(LINK_ROUND, NUM_LINKS, LINK_LIMIT, $sformatf("half %0d, epoch 1", half), worst);
+
+    for (int step = 1; step < 3; step++) begin
+      reg_write(ADDR_TIME, LINK_EPOCH_STEPS[step]);
+      repeat (20) @(posedge clk);
+    end
+    for (int round = 2; round <= 3; round++) begin
+      for (int index = 0; index < NUM_LINKS; index++)
+        if (spread_link(index) % 2 == half)
+          send(round * LINK_ROUND + index, spread_link(index), index % FLOWS, 44);
+      wait_sent(round * LINK_ROUND, NUM_LINKS, LINK_LIMIT,
+                $sformatf("half %0d, epoch 2, round %0d", half, round - 1), worst);
+      $display("half %0d: quiet links in epoch 2, round %0d, worst latency %0d cycles", half,
+               round - 1, worst);
+    end
+  endtask
+
+  task automatic test_link_neighbor();
+    power_on();
+    link_neighbor_half(0);
+    accept_cycle.delete();
+    sent_cycle.delete();
+    released_cycle.delete();
+    core_reset();
+    link_neighbor_half(1);
+  endtask
+
+  // flow tags next to a busy neighbor
+  // The same split for flows, whose epoch is TIME[23:22]. A quiet flow empties its 200-byte
+  // buckets to 32 bytes in epoch 0. Each epoch load keeps TIME[21:0] just ahead of the quiet
+  // flows' stamps, so a quiet flow taken as new in epoch 2 finds under one byte of refill and
+  // drops its descriptor as red, where an old one is full and sends it green.
+  localparam bit [31:0] FLOW_EPOCH = 32'h0040_0000;
+  localparam int FLOW_BURST = 200;
+
+  task automatic flow_neighbor_half(input int half);
+    logic [31:0] now;
+    logic [31:0] red;
+    int worst;
+    reg_write(16'h0110, 32'h0000_0010);
+    reg_write(16'h0114, 32'h0000_0010);
+    reg_write(16'h0118, 32'(FLOW_BURST));
+    reg_write(16'h011C, 32'(FLOW_BURST));
+    for (int flow = 0; flow < FLOWS; flow++)
+      reg_write(16'h1000 + 16'(4 * flow), 32'd1);
+
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      send(flow, spread_link(flow), flow, 64);
+      if (flow % 2 == half)
+        send(FLOW_ROUND + flow, spread_link(flow), flow, 64);
+    end
+    wait_sent(0, 2 * FLOW_ROUND, FLOW_LIMIT, $sformatf("half %0d, epoch 0", half), worst);
+    reg_read(ADDR_TIME, now);
+
+    for (int epoch = 1; epoch <= 2; epoch++) begin
+      reg_write(ADDR_TIME, epoch * FLOW_EPOCH + (now & (FLOW_EPOCH - 1)) + 32'h1000);
+      repeat (20) @(posedge clk);
+      for (int flow = 0; flow < FLOWS; flow++)
+        if (flow % 2 != half)
+          send((epoch + 1) * FLOW_ROUND + flow, spread_link(flow), flow, 64);
+      wait_sent((epoch + 1) * FLOW_ROUND, FLOW_ROUND, FLOW_LIMIT,
+                $sformatf("half %0d, epoch %0d", half, epoch), worst);
+    end
+
+    for (int flow = 0; flow < FLOWS; flow++)
+      if (flow % 2 == half)
+        send(4 * FLOW_ROUND + flow, spread_link(flow), flow, 64);
+    wait_sent(4 * FLOW_ROUND, FLOW_ROUND, FLOW_LIMIT, $sformatf("half %0d, quiet", half), worst);
+    reg_read(ADDR_DROP_RED, red);
+    $display("half %0d: quiet flows sent in epoch 2, %0d red", half, red);
+    if (red != 0)
+      fail($sformatf("half %0d: %0d descriptors red", half, red));
+  endtask
+
+  task automatic test_flow_neighbor();
+    power_on();
+    flow_neighbor_half(0);
+    accept_cycle.delete();
+    sent_cycle.delete();
+    released_cycle.delete();
+    core_reset();
+    flow_neighbor_half(1);
+  endtask
+
   initial begin
     string test_name;
     test_name = "";
@@ -359,6 +464,8 @@ module age_tag_tb;
     case (test_name)
       "link_epoch": test_link_epoch();
       "flow_reset": test_flow_reset();
+      "link_neighbor": test_link_neighbor();
+      "flow_neighbor": test_flow_neighbor();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (errors == 0)
