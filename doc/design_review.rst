@@ -372,6 +372,81 @@ The age tag test (``make age-tags``) kills the first two and fails on each
 in ``make age-tags-mutants``. The third was neither proved equivalent nor
 killed.
 
+The second and third draws (``--seed 2``, ``--seed 3``), taken on the new
+RTL, leave survivors of their own. Seven of them are killed by the project's
+own tests, which drive ``htb`` only through its ports. Each mutant is
+emulated in a run of its own, by a ``force`` on the named net in the harness
+or by a copy of the RTL that differs from the original in the mutated line
+only, and ``make age-tags-mutants`` and ``make traffic-mutants`` fail unless
+every such run ends with the failing verdict. A mutant is named by its draw
+and its number in that draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 36 20
+
+   * - Mutant
+     - Change
+     - Seen at the ports
+     - Test
+   * - 2/15
+     - Slot 408 is never freed by a dequeue.
+     - The second fill of ports 5 to 7 and the third fill of all 512 slots
+       each drop their last descriptor as pool full.
+     - ``make traffic`` (``pool_refill``)
+   * - 2/19
+     - Bit 7 of the head is taken as 1 in slot 299's compare, so slot 299
+       is never freed.
+     - The third fill of all 512 slots drops its last descriptor as pool
+       full.
+     - ``make traffic`` (``pool_refill``)
+   * - 2/21
+     - The gate of slots 464 to 479 opens for a dequeue from slots 496 to
+       511 instead, so those 16 slots are never freed.
+     - The second fill of ports 5 to 7 drops 16 descriptors as pool full.
+     - ``make traffic`` (``pool_refill``)
+   * - 3/94
+     - Link 142's timer write is taken without its valid, in every cycle in
+       which the search named link 142 seven cycles earlier.
+     - With its port paused in every cycle in which it could win and a
+       neighbor in its group of 16 waiting on a long debit, link 142 is not
+       sent within 10,000 cycles of the pause falling, where 5 cycles are
+       due.
+     - ``make traffic`` (``link_pace``)
+   * - 3/95, 3/100
+     - The age tag epoch of link 221 (95) or 156 (100) is written whenever
+       its group's tag clock runs.
+     - Writes for neighbors in link epoch 1 keep the quiet link new in
+       epoch 2, and its second descriptor there waits over 2,000 cycles.
+     - ``make age-tags`` (``link_neighbor``)
+   * - 3/97
+     - The same write for link 250 taken on the inverted condition.
+     - As for 95.
+     - ``make age-tags`` (``link_neighbor``)
+   * - 3/101
+     - The age tag of flow 304 is written on every write-back in its group.
+     - Writes for neighbors in flow epochs 1 and 2 keep flow 304 new, and
+       its descriptor in epoch 2 is dropped as red.
+     - ``make age-tags`` (``flow_neighbor``)
+
+Mutant 94 is only half visible in the locked testbench's terms. A timer write
+without a valid clears the link's eligible flag only while the flag gate of
+its group is open, that is while another link of the group is waiting, and
+it loads the time computed by an idle stage from read data that the macro no
+longer holds. In the four-state simulator that time is unknown, so the flag
+never sets again. With defined data the link would wait until the time base
+reaches the loaded value, which can be up to 2^20 cycles or none. The mutant
+was not run in a two-state simulator.
+
+The other survivors of those draws were not worked on, and none was proved
+equivalent by a tool. In the second draw they are 96 (the capture of the
+configuration command inverted, as in C3), 100 and 102 (a timer flag gate
+opened on every write, while each flag's own enable still holds it) and 107
+(an in-flight gate never opened by a win). In the third draw they are 20 (the
+in-flight flag of link 369 never set) and 1 (``hreadyout``'s arm for an
+acknowledge without ready never taken), for the reasons given for that draw
+above.
+
 Model counterexamples
 ---------------------
 
