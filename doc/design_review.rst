@@ -373,7 +373,8 @@ in ``make age-tags-mutants``. The third was neither proved equivalent nor
 killed.
 
 The second and third draws (``--seed 2``, ``--seed 3``), taken on the new
-RTL, leave survivors of their own. Seven of them are killed by the project's
+RTL with the locked testbench, catch 27 of 30 and 16 of 20, and 28 of 30
+and 15 of 20, above the bars of 26 and 14, and leave survivors of their own. Seven of them are killed by the project's
 own tests, which drive ``htb`` only through its ports. Each mutant is
 emulated in a run of its own, by a ``force`` on the named net in the harness
 or by a copy of the RTL that differs from the original in the mutated line

@@ -118,6 +118,19 @@ Not checked
 -----------
 
 The macros' inside is a black box to DRC and LVS, and their timing, power
-and IR figures rest on the typical view. The seeds 2 and 3 of the mutant
-draw were not run on the new RTL. No ``[[fault]]`` of the project's own is
-listed.
+and IR figures rest on the typical view. No ``[[fault]]`` of the project's
+own is listed.
+
+After the release run the second and third mutant draws were taken on the
+same RTL (``signoff run signoff/htb.toml --only mutants --seed 2`` and
+``--seed 3``):
+
+.. code-block:: text
+
+   90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+The design review lists their survivors, of which the project's own slot
+reuse, link pacing and neighbor age tag tests kill seven in emulation.
