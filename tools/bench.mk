@@ -1,9 +1,10 @@
 # testbench runs in Verilator (as sign-off builds it) and in the four-state simulator
 
 BENCH_DIR ?= build/bench
+DESIGN_JSON ?= design.json
 BENCH_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files'][:2] + d['files'] + d['bench']['files'][2:]))")
-BENCH_RUNS = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['bench']['files'][:2] + d['files'] + d['bench']['files'][2:]))")
+BENCH_RUNS = python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"
 BENCH_PERIOD = +period_ns=9.615
 
 .PHONY: bench-verilator bench-sim gate-activity
