@@ -230,6 +230,33 @@ signoff: gds picture own-checks check-withdrawn check-macro-slew
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory handoff-compare
 
+# functional ECO of Release 1.1
+# The patches in eco/ apply to a copy of the project, which is synthesized on its own. The released
+# RTL, testbench, constraints and flow stay as they are, so that the release layout above is still
+# rebuilt from them and is the ECO's start.
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
+
+.PHONY: eco-src eco-synth
+$(eval $(call content,eco_src,$(ECO_PATCHES) scripts/eco_design_paths.py $(RTL) $(wildcard tb/*.sv) $(wildcard doc/*.rst) design.json))
+eco-src: $(ECO_SRC)/done
+$(ECO_SRC)/done: $(STAMPS)/eco_src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb doc design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
+	cd $(ECO_SRC) && find . -type f ! -name done | sort | xargs sha256sum > done
+
+$(eval $(call content,eco_synth,$(ECO_SRC)/done $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_DIR)/done))
+eco-synth: $(ECO_SYNTH_DIR)/htb.v
+$(ECO_SYNTH_DIR)/htb.v: $(STAMPS)/eco_synth.sum
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	printf '%s\n' $(abspath $(ECO_RTL)) > $(ECO_SYNTH_DIR)/files.txt
+	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(ECO_SYNTH_DIR)/files.txt) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log > /dev/null
+
 versions:
 	$(TOOL_VERSIONS)
 

@@ -1,0 +1,90 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index c863774..e9e8113 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -547,32 +547,32 @@ and writing them has no effect.
+      - time base in cycles of ``clk``; a write loads it
+    * - 0x0010
+      - ``DROP_MALFORMED``
+-     - RO
++     - RW
+      - 0
+      - descriptors dropped as malformed
+    * - 0x0014
+      - ``DROP_RED``
+-     - RO
++     - RW
+      - 0
+      - descriptors dropped as red
+    * - 0x0018
+      - ``DROP_LINK_FULL``
+-     - RO
++     - RW
+      - 0
+      - descriptors dropped as link full
+    * - 0x001C
+      - ``DROP_POOL_FULL``
+-     - RO
++     - RW
+      - 0
+      - descriptors dropped as pool full
+    * - 0x0020
+      - ``ACCEPTED``
+-     - RO
++     - RW
+      - 0
+      - enqueue transfers
+    * - 0x0024
+      - ``SENT``
+-     - RO
++     - RW
+      - 0
+      - output transfers
+    * - 0x0100 + 16p
+@@ -636,6 +636,13 @@ priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
+ first cycle after the core reset synchronizer releases, and a read returns its
+ value in the core cycle in which the read is served.
+ 
++A write of a counter loads it with the written data in the core cycle in which
++the write is served, as a write of ``TIME`` loads the time base, and ends with
++OKAY. An event of that counter in the same core cycle counts on top of the
++written value, so the counter then holds the data plus 1, modulo 2^32. No
++event is lost or counted twice. Software can thus zero or preset the
++statistics without a core reset.
++
+ Bus responses
+ ~~~~~~~~~~~~~
+ 
+@@ -743,6 +750,19 @@ the order is free, either result is correct.
+    * - A configuration read and traffic
+      - ``LINK_DEPTH[25:16]`` is the depth at some cycle between the address
+        phase and the response. Counters and ``TIME`` likewise.
++   * - A counter write and the events of that counter
++     - Each event belongs to one cycle of ``clk`` at the ports. A drop counts
++       in its verdict cycle, the sixth cycle after the enqueue transfer of its
++       descriptor, whatever ``rel_ready`` does, although its handle may leave
++       on ``rel_handle`` much later. ``ACCEPTED`` counts at the enqueue
++       transfer and ``SENT`` at the output transfer. An event before the
++       address phase of the write is overwritten by the written data, and an
++       event after the write's response counts on top of it. For an event in
++       between the order is free. A later read therefore returns the data
++       plus at least the events from the write's response to the read's
++       address phase, and at most those from the write's address phase to the
++       read's response. A write that ends with ERROR leaves the counter and
++       its events as they were.
+    * - A change of a link's overhead while it holds descriptors
+      - The meter charged each descriptor with the overhead read at its
+        acceptance, and the link and port buckets charge it with the overhead
+diff --git a/doc/spec.rst b/doc/spec.rst
+index a19c123..2d6460b 100644
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -507,7 +507,7 @@ enable on ``scan_en``, 689 at 384 links:
+      - a write of a priority of the group
+    * - event counters
+      - 6
+-     - the event
++     - the event, or a write of the counter
+    * - link timers
+      - 384
+      - a timer write of the link
