@@ -69,9 +69,10 @@ reset-x-netlist:
 EQUIV_DIR = $(CHECK_DIR)/equivalence
 EQUIV_NETLIST ?= $(NETLIST_DIR)/htb_functional.v
 EQUIV_WALL_S ?= 1800
+SYNTH_STAMP ?= $(STAMPS)/synth.sum
 
 equivalence: check-netlist
-	@if sha256sum $(RTL) | grep -v -x -F -f $(STAMPS)/synth.sum > /dev/null; then \
+	@if sha256sum $(RTL) | grep -v -x -F -f $(SYNTH_STAMP) > /dev/null; then \
 	  echo "the RTL has changed since synthesis, so the layout cannot match it"; false; fi
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/htb.v
