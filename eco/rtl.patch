@@ -1,16 +1,18 @@
 diff --git a/rtl/htb_config.sv b/rtl/htb_config.sv
-index 05455c9..cf6ff1e 100644
+index 05455c9..7e25fee 100644
 --- a/rtl/htb_config.sv
 +++ b/rtl/htb_config.sv
-@@ -154,7 +154,7 @@ module htb_config #(
+@@ -154,8 +154,8 @@ module htb_config #(
    assign link_field = command_address[2];
    assign select_link = command_address[15:12] == 4'h2 && 32'(link_index) < NUM_LINKS;
  
 -  assign read_only = select_id || select_status || select_counter;
+-  assign decode_error = !(read_only || select_time || select_profile || select_port || select_priority || select_flow || select_link) || (read_only && command_write);
 +  assign read_only = select_id || select_status;
-   assign decode_error = !(read_only || select_time || select_profile || select_port || select_priority || select_flow || select_link) || (read_only && command_write);
++  assign decode_error = !(read_only || select_counter || select_time || select_profile || select_port || select_priority || select_flow || select_link) || (read_only && command_write);
  
    logic register_write;
+ 
 @@ -297,11 +297,15 @@ module htb_config #(
  
    for (genvar index = 0; index < 6; index++) begin : g_counter
@@ -28,7 +30,7 @@ index 05455c9..cf6ff1e 100644
        .scan_en   (scan_en),
        .gated_clk (counter_clk)
      );
-@@ -310,11 +314,26 @@ module htb_config #(
+@@ -310,11 +314,33 @@ module htb_config #(
        if (!rst_n) begin
          count <= '0;
        end else begin
@@ -41,11 +43,18 @@ index 05455c9..cf6ff1e 100644
 +
 +    // a served write gives its data plus that cycle's event, an event alone adds one, and
 +    // otherwise the count holds
++    // The check waits for the first core reset, because the count is unknown before it.
++    logic        count_reset_seen;
 +    logic        count_checked;
 +    logic [31:0] count_expected;
 +
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n)
++        count_reset_seen <= 1'b1;
++    end
++
 +    always_ff @(posedge clk) begin
-+      count_checked <= rst_n;
++      count_checked <= rst_n && count_reset_seen;
 +      if (counter_write)
 +        count_expected <= command_data + 32'(count_event[index]);
 +      else
