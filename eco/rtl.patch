@@ -1,5 +1,5 @@
 diff --git a/rtl/htb_config.sv b/rtl/htb_config.sv
-index 05455c9..7e25fee 100644
+index 05455c9..3585d1c 100644
 --- a/rtl/htb_config.sv
 +++ b/rtl/htb_config.sv
 @@ -154,8 +154,8 @@ module htb_config #(
@@ -30,7 +30,7 @@ index 05455c9..7e25fee 100644
        .scan_en   (scan_en),
        .gated_clk (counter_clk)
      );
-@@ -310,11 +314,33 @@ module htb_config #(
+@@ -310,11 +314,35 @@ module htb_config #(
        if (!rst_n) begin
          count <= '0;
        end else begin
@@ -51,6 +51,8 @@ index 05455c9..7e25fee 100644
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n)
 +        count_reset_seen <= 1'b1;
++      else
++        count_reset_seen <= count_reset_seen;
 +    end
 +
 +    always_ff @(posedge clk) begin
