@@ -250,12 +250,60 @@ $(ECO_SRC)/done: $(STAMPS)/eco_src.sum
 	python3 scripts/eco_design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
 	cd $(ECO_SRC) && find . -type f ! -name done | sort | xargs sha256sum > done
 
-$(eval $(call content,eco_synth,$(ECO_SRC)/done $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_DIR)/done))
+$(ECO_RTL) $(ECO_SRC)/design.json: $(ECO_SRC)/done ;
+$(eval $(call content,eco_synth,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_DIR)/done))
 eco-synth: $(ECO_SYNTH_DIR)/htb.v
 $(ECO_SYNTH_DIR)/htb.v: $(STAMPS)/eco_synth.sum
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
 	printf '%s\n' $(abspath $(ECO_RTL)) > $(ECO_SYNTH_DIR)/files.txt
 	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(ECO_SYNTH_DIR)/files.txt) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log > /dev/null
+	sha256sum $(ECO_RTL) > $(ECO_SYNTH_DIR)/rtl.sum
+
+# The ECO starts from Release 1.1's routed and filled layout as this project rebuilds it, and
+# from no other: a patch proved on another start is not that release's.
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_START_DIGEST = $(shell cat eco/start.sha256)
+
+.PHONY: eco-patch eco eco-gds eco-picture
+eco-patch: $(ECO_DIR)/patch/patch.tcl
+$(eval $(call content,eco_patch,$(SYNTH_DIR)/htb.v $(ECO_SYNTH_DIR)/htb.v $(FLOW_DIR)/final.def eco/patch_netlist.py))
+$(ECO_DIR)/patch/patch.tcl: $(STAMPS)/eco_patch.sum
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 eco/patch_netlist.py $(CELL_LIB) $(SYNTH_DIR)/htb.v $(ECO_SYNTH_DIR)/htb.v $(FLOW_DIR)/final.def $(@D) > $(@D)/patch.log 2>&1 \
+	  || { tail -3 $(@D)/patch.log; exit 1; }
+	tail -2 $(@D)/patch.log
+
+eco: $(ECO_FLOW_DIR)/eco.odb
+$(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl eco/functional_eco.tcl eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
+$(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
+	@digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(ECO_START_DIGEST)" \
+	  || { echo "the start $(FLOW_DIR)/final.def has digest $$digest, not Release 1.1's $(ECO_START_DIGEST)"; exit 1; }
+	rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	cp $(FLOW_DIR)/11_eco.odb $(ECO_FLOW_DIR)/start.odb
+	start=$$(date +%s); FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco $(call layout,eco/functional_eco.tcl) \
+	  2>&1 | tee $(ECO_FLOW_DIR)/logs/eco.log > /dev/null; \
+	  echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW_DIR)/logs/eco.log
+	grep -E "^(ECO|stage)" $(ECO_FLOW_DIR)/logs/eco.log
+
+eco-gds: $(ECO_FLOW_DIR)/final.gds
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd layout_def=$(ECO_FLOW_DIR)/final.def -rd out=$@ \
+		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+		2>&1 | tee $(ECO_FLOW_DIR)/logs/gds.log | tail -1
+
+# the ECO's layout with the patch's cells marked
+eco-picture: $(ECO_FLOW_DIR)/final.png
+$(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.gds eco/picture.py
+	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(ECO_FLOW_DIR)/reports/patch_cells.txt -rd out=$@ -rd width=900 \
+	  2>&1 | tee $(ECO_FLOW_DIR)/logs/picture.log | tail -1
+
+# the project's own checks on the patched layout: scan shift through every chain, reset from an
+# unknown state on the copy's RTL and on the patched netlist, and equivalence with the copy's RTL
+.PHONY: eco-checks
+eco-checks: $(ECO_FLOW_DIR)/eco.odb
+	$(MAKE) --no-print-directory scan-shift reset-x-rtl reset-x-netlist equivalence \
+	  CHECK_ODB=$(ECO_FLOW_DIR)/eco.odb CHECK_DIR=$(ECO_DIR)/checks RTL="$(ECO_RTL)" \
+	  XPROP_NETLIST=$(ECO_DIR)/checks/netlist/htb.v SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAMP=$(ECO_SYNTH_DIR)/rtl.sum
 
 versions:
 	$(TOOL_VERSIONS)

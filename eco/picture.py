@@ -1,0 +1,39 @@
+import pya
+
+# the ECO's layout as the release picture shows it, with the patch's cells in red and the swept
+# cells in green, each drawn as a square large enough to see at this size
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+layout = pya.Layout(True)
+layout.read(gds)
+top = layout.top_cell()
+
+spare = [instance for instance in top.each_inst()
+         if instance.cell.name.startswith(("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__tapvpwrvgnd"))]
+for instance in spare:
+    instance.delete()
+
+added = layout.layer(250, 0)
+removed = layout.layer(251, 0)
+half = int(6.0 / layout.dbu)
+for line in open(cells):
+    kind, name, master, x0, y0, x1, y1 = line.split()
+    x = int((float(x0) + float(x1)) / 2 / layout.dbu)
+    y = int((float(y0) + float(y1)) / 2 / layout.dbu)
+    box = pya.Box(x - half, y - half, x + half, y + half)
+    top.shapes(added if kind == "added" else removed).insert(box)
+
+view.show_layout(layout, False)
+view.clear_layers()
+for source, color in (("67/20@1", 0x9aa8d0), ("251/0@1", 0x20a040), ("250/0@1", 0xd02020)):
+    node = pya.LayerPropertiesNode()
+    node.source = source
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.zoom_fit()
+view.save_image(out, int(width), int(int(width) / 1.6))
+print(f"wrote {out}")

@@ -1,0 +1,1 @@
+3a25b68d3a1d916daecdc7aa8572bd1e10c4cd7d7c1b67142a5bda44da5b0a7e
