@@ -142,32 +142,52 @@ early: $(FLOW_DIR)/5_detail_place.odb
 
 # hand-off views: GDS, abstract, netlist, sign-off's parasitics, constraints and a timing view
 # for each mode and corner, all of the final layout
+# The chip takes Release 1.2, the ECO's layout. Release 1.1's views are built beside them, so
+# that the abstract and the clock latency can be compared.
 HANDOFF_DIR = $(BUILD)/handoff
+RELEASE_HANDOFF_DIR = $(BUILD)/handoff-1.1
 MODES = func shift
 CORNERS = slow fast
-SIGNOFF_OUT ?= $(BUILD)/signoff/htb
+RELEASE_SIGNOFF_OUT ?= $(BUILD)/signoff/htb
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/htb_eco
+SIGNOFF_OUT ?= $(ECO_SIGNOFF_OUT)
+HANDOFF_FLOW_DIR = $(ECO_FLOW_DIR)
 PARASITICS = $(SIGNOFF_OUT)/parasitics
-SIGNOFF_SPEF = $(PARASITICS)/ss_100C_1v60.spef $(PARASITICS)/ff_n40C_1v95.spef
+SPEF_NAMES = ss_100C_1v60.spef ff_n40C_1v95.spef
+SIGNOFF_SPEF = $(addprefix $(PARASITICS)/,$(SPEF_NAMES))
+RELEASE_SPEF = $(addprefix $(RELEASE_SIGNOFF_OUT)/parasitics/,$(SPEF_NAMES))
 
 # sign-off's parasitics alone, where no sign-off run has written them
-$(SIGNOFF_SPEF) &: | $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds
-	$(PIN) signoff run signoff/htb.toml --only parasitics -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
+$(SIGNOFF_SPEF) &: | $(ECO_FLOW_DIR)/eco.odb $(ECO_FLOW_DIR)/final.gds
+	$(PIN) signoff run signoff/htb_eco.toml --only parasitics -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
+$(RELEASE_SPEF) &: | $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds
+	$(PIN) signoff run signoff/htb.toml --only parasitics -D build=$(BUILD) --out $(RELEASE_SIGNOFF_OUT) -j $(THREADS)
+
+# $(1) views folder, $(2) flow folder of the layout, $(3) its sign-off run
+define handoff_views
+@recorded=$$(grep -so '"[^"]*final\.def": *"[0-9a-f]*"' $(3)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
+  test -n "$$recorded" -a "$$recorded" = "$$(sha256sum < $(2)/final.def | cut -c1-64)" \
+  || { echo "no sign-off run of $(2)/final.def in $(3): run make signoff, or remove $(3)"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)/logs
+for mode in $(MODES); do for corner in $(CORNERS); do \
+  log=$(1)/logs/$${mode}_$$corner.log; \
+  FLOW_DIR=$(2) MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(1) PARASITICS=$(3)/parasitics $(call layout,flow/handoff.tcl) > $$log 2>&1 \
+    || { tail -20 $$log; exit 1; }; \
+done; done
+for spef in $(addprefix $(3)/parasitics/,$(SPEF_NAMES)); do cp $$spef $(1)/htb_$$(basename $$spef); done
+cp $(2)/final.gds $(1)/htb.gds
+cat $(1)/htb_clock_latency.rpt
+ls $(1)/htb* > $(1)/done
+endef
 
 handoff: $(HANDOFF_DIR)/done
-$(HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SPEF)
-	@recorded=$$(grep -so '"[^"]*final\.def": *"[0-9a-f]*"' $(SIGNOFF_OUT)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
-	  test -n "$$recorded" -a "$$recorded" = "$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64)" \
-	  || { echo "no sign-off run of $(FLOW_DIR)/final.def in $(SIGNOFF_OUT): run make signoff, or remove $(SIGNOFF_OUT)"; exit 1; }
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
-	for mode in $(MODES); do for corner in $(CORNERS); do \
-	  log=$(HANDOFF_DIR)/logs/$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) PARASITICS=$(PARASITICS) $(call layout,flow/handoff.tcl) > $$log 2>&1 \
-	    || { tail -20 $$log; exit 1; }; \
-	done; done
-	for spef in $(SIGNOFF_SPEF); do cp $$spef $(HANDOFF_DIR)/htb_$$(basename $$spef); done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/htb.gds
-	cat $(HANDOFF_DIR)/htb_clock_latency.rpt
-	ls $(HANDOFF_DIR)/htb* > $@
+$(HANDOFF_DIR)/done: $(ECO_FLOW_DIR)/eco.odb $(ECO_FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SPEF)
+	$(call handoff_views,$(HANDOFF_DIR),$(ECO_FLOW_DIR),$(SIGNOFF_OUT))
+
+.PHONY: release-handoff
+release-handoff: $(RELEASE_HANDOFF_DIR)/done
+$(RELEASE_HANDOFF_DIR)/done: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(RELEASE_SPEF)
+	$(call handoff_views,$(RELEASE_HANDOFF_DIR),$(FLOW_DIR),$(RELEASE_SIGNOFF_OUT))
 
 # each timing view read back against the port budgets; VIEWS names another folder of views
 # The mean clock latency of the link registers, from the clock pin, must stay within 50 ps of
@@ -193,7 +213,7 @@ handoff-compare: handoff-check scripts/flat_ports.tcl
 	failed=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 	  log=$(VIEWS)/logs/flat_$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) PARASITICS=$(PARASITICS) TOLERANCE=$(COMPARE_TOLERANCE) \
+	  FLOW_DIR=$(HANDOFF_FLOW_DIR) MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) PARASITICS=$(PARASITICS) TOLERANCE=$(COMPARE_TOLERANCE) \
 	    $(call layout,scripts/flat_ports.tcl) > $$log 2>&1 \
 	    || { failed=1; grep -q '^FAIL' $$log || tail -5 $$log; }; \
 	done; done; \
@@ -210,14 +230,14 @@ check-macro-slew: $(FLOW_DIR)/11_eco.odb
 	$(call layout,scripts/macro_pin_slew.tcl) 2>&1 | tee $(FLOW_DIR)/logs/macro_pin_slew.log \
 	  | grep -E "^(class|addr|din|wmask|csb|web|Error)"
 
-# worst paths of each corner, timed with the parasitics of a sign-off run
+# worst paths of each corner of the handed-off layout, timed with the parasitics of its sign-off run
 PATHS_DIR = $(BUILD)/paths
-paths: $(FLOW_DIR)/11_eco.odb
+paths: $(HANDOFF_FLOW_DIR)/eco.odb
 	mkdir -p $(PATHS_DIR)
 	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
 	  spef=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef; \
 	  test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
-	  CORNER=$${corner%%:*} SPEF=$$spef OUT=$(PATHS_DIR)/worst_$${corner%%:*}.rpt \
+	  FLOW_DIR=$(HANDOFF_FLOW_DIR) CORNER=$${corner%%:*} SPEF=$$spef OUT=$(PATHS_DIR)/worst_$${corner%%:*}.rpt \
 	    $(call layout,scripts/worst_paths.tcl) > $(PATHS_DIR)/$${corner%%:*}.log 2>&1 \
 	    || { tail -3 $(PATHS_DIR)/$${corner%%:*}.log; exit 1; }; \
 	  cat $(PATHS_DIR)/worst_$${corner%%:*}.rpt; \
@@ -264,20 +284,28 @@ $(ECO_SYNTH_DIR)/htb.v: $(STAMPS)/eco_synth.sum
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_START_DIGEST = $(shell cat eco/start.sha256)
 
-.PHONY: eco-patch eco eco-gds eco-picture
+.PHONY: eco-patch eco eco-start eco-gds eco-picture
 eco-patch: $(ECO_DIR)/patch/patch.tcl
-$(eval $(call content,eco_patch,$(SYNTH_DIR)/htb.v $(ECO_SYNTH_DIR)/htb.v $(FLOW_DIR)/final.def eco/patch_netlist.py))
+$(eval $(call content,eco_patch,$(SYNTH_DIR)/htb.v $(ECO_SYNTH_DIR)/htb.v $(FLOW_DIR)/final.v eco/patch_netlist.py))
 $(ECO_DIR)/patch/patch.tcl: $(STAMPS)/eco_patch.sum
 	rm -rf $(@D) && mkdir -p $(@D)
-	python3 eco/patch_netlist.py $(CELL_LIB) $(SYNTH_DIR)/htb.v $(ECO_SYNTH_DIR)/htb.v $(FLOW_DIR)/final.def $(@D) > $(@D)/patch.log 2>&1 \
+	python3 eco/patch_netlist.py $(CELL_LIB) $(SYNTH_DIR)/htb.v $(ECO_SYNTH_DIR)/htb.v $(FLOW_DIR)/final.v $(@D) > $(@D)/patch.log 2>&1 \
 	  || { tail -3 $(@D)/patch.log; exit 1; }
 	tail -2 $(@D)/patch.log
 
 eco: $(ECO_FLOW_DIR)/eco.odb
 $(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl eco/functional_eco.tcl eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
+define check_start
+@digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(ECO_START_DIGEST)" \
+  || { echo "the start $(FLOW_DIR)/final.def has digest $$digest, not Release 1.1's $(ECO_START_DIGEST)"; exit 1; }
+endef
+
+eco-start: $(FLOW_DIR)/final.def
+	$(check_start)
+	@echo "the start $(FLOW_DIR)/final.def is Release 1.1's"
+
 $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
-	@digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(ECO_START_DIGEST)" \
-	  || { echo "the start $(FLOW_DIR)/final.def has digest $$digest, not Release 1.1's $(ECO_START_DIGEST)"; exit 1; }
+	$(check_start)
 	rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	cp $(FLOW_DIR)/11_eco.odb $(ECO_FLOW_DIR)/start.odb
 	start=$$(date +%s); FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco $(call layout,eco/functional_eco.tcl) \
@@ -296,6 +324,29 @@ eco-picture: $(ECO_FLOW_DIR)/final.png
 $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.gds eco/picture.py
 	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(ECO_FLOW_DIR)/reports/patch_cells.txt -rd out=$@ -rd width=900 \
 	  2>&1 | tee $(ECO_FLOW_DIR)/logs/picture.log | tail -1
+
+# the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics
+ECO_PATHS_DIR = $(ECO_DIR)/paths
+.PHONY: eco-paths eco-views
+eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py
+	mkdir -p $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after
+	for side in before:$(FLOW_DIR):$(RELEASE_SIGNOFF_OUT) after:$(ECO_FLOW_DIR):$(ECO_SIGNOFF_OUT); do \
+	  IFS=: read -r name flow out <<< "$$side"; \
+	  for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	    spef=$$out/parasitics/$${corner#*:}.spef; \
+	    test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	    FLOW_DIR=$$flow CORNER=$${corner%%:*} SPEF=$$spef OUT=$(ECO_PATHS_DIR)/$$name/paths_$${corner%%:*}.tsv \
+	      $(call layout,eco/paths.tcl) > $(ECO_PATHS_DIR)/$$name/$${corner%%:*}.log 2>&1 \
+	      || { tail -3 $(ECO_PATHS_DIR)/$$name/$${corner%%:*}.log; exit 1; }; \
+	  done; \
+	done
+	python3 eco/compare_paths.py $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after \
+	  $(ECO_FLOW_DIR)/reports/patch_cells.txt $(ECO_FLOW_DIR)/reports/loaded_cells.txt $(ECO_FLOW_DIR)/reports/rerouted_nets.txt \
+	  $(ECO_PATHS_DIR)/compare.rpt
+
+# the ECO's abstract and clock latency against Release 1.1's
+eco-views: $(HANDOFF_DIR)/done $(RELEASE_HANDOFF_DIR)/done eco/compare_views.py
+	python3 eco/compare_views.py $(RELEASE_HANDOFF_DIR) $(HANDOFF_DIR) | tee $(ECO_DIR)/views.rpt
 
 # the project's own checks on the patched layout: scan shift through every chain, reset from an
 # unknown state on the copy's RTL and on the patched netlist, and equivalence with the copy's RTL

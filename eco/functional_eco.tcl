@@ -33,8 +33,12 @@ global_route -start_incremental
 
 # nets whose pins change, and nets that the patch creates
 set touched {}
+set rerouted {}
 proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+        dict set ::rerouted [$net getName] 1
+    }
 }
 
 # sources: register, clock gate and macro outputs, or input ports, which the patch reads
@@ -69,11 +73,20 @@ proc source_net {key} {
 
 # the patch's nets, each source mapped to the database's net
 set nets {}
+set source_nets {}
 foreach {name key} $patch_sources {
     set net [source_net $key]
     dict set nets $name $net
+    dict set source_nets [$net getName] $net
     touch $net
 }
+set loaded {}
+dict for {name net} $source_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set loaded [[$iterm getInst] getName] 1 }
+    }
+}
+
 proc patch_net {name} {
     if {![dict exists $::nets $name]} {
         dict set ::nets $name [odb::dbNet_create $::block "eco_$name"]
@@ -142,6 +155,51 @@ while {[llength $swept_nets]} {
     odb::dbNet_destroy $net
 }
 puts "ECO: [llength $patch_insts] cells added, [llength $removed_cells] cells swept"
+
+# the swept cells, as the frozen placement check's exceptions
+set channel [open $::env(FLOW_DIR)/reports/swept.toml w]
+puts $channel "# written by the ECO stage (eco/functional_eco.tcl): the start cells that the patch left dead"
+puts $channel "\[frozen\]"
+puts $channel "reason = \"the ECO sweeps the start cells that only the replaced logic of the counters and the access error read\""
+puts $channel "except = \["
+foreach name [lsort $removed_cells] { puts $channel "  \"[string map {\\ {}} $name]\"," }
+puts $channel "\]"
+close $channel
+
+# A start net that the patch reads feeds the patch through a buffer of its own beside the
+# driver, so that the start's paths on that net see one short branch and not the patch's wires.
+# Without these the configuration read paths lost up to 0.64 ns at sign-off.
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set isolated 0
+set isolation_insts {}
+dict for {name net} $source_nets {
+    if {[catch {$net getName}]} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [lsearch -exact $patch_insts [$iterm getInst]] >= 0} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0} continue
+    set buffer [odb::dbInst_create $block $buffer_master "eco_isolate_$isolated"]
+    set branch [odb::dbNet_create $block "eco_isolated_$isolated"]
+    incr isolated
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set isolation_insts $buffer 1
+    touch $branch
+}
+puts "ECO: $isolated start nets feed the patch through a buffer"
 
 # places
 # Each new cell starts at the mean of the centers of the nets that it connects, each center taken
@@ -242,15 +300,33 @@ puts "ECO: $moved of [llength $patch_insts] new cells spread to other bins, [dic
 
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $patch_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $patch_insts $inst] < 0 && ![dict exists $isolation_insts $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         lappend locked $inst
     }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# start cells that a step moved
+# Setup repair in this tool moves a few cells even when they are held, so any start cell that a
+# step moved is put back, and the legalizer then clears the patch's cells away from it.
+proc moved_start {step} {
+    set moved {}
+    foreach inst $::locked {
+        set name [$inst getName]
+        set place [lindex [dict get $::start_cells $name] 1]
+        if {$place ne [$inst getLocation]} {
+            lappend moved $name
+            $inst setLocation {*}$place
+        }
+    }
+    puts "ECO: after $step, [llength $moved] start cells moved and put back [lrange $moved 0 9]"
+}
+
 proc legalize {} {
     foreach inst $::locked { $inst setPlacementStatus LOCKED }
     detailed_placement
     foreach inst $::locked { $inst setPlacementStatus PLACED }
+    moved_start "legalization"
 }
 
 # the patch: every cell that the start lacks, with its master and place
@@ -286,7 +362,7 @@ proc reroute {} {
 # Repairs change only the patch's cells and the nets that they connect. Every other cell and net
 # is held, so that the rest of the layout keeps its sizes and routes.
 proc repair_patch {setup_margin} {
-    set free {}
+    set free $::rerouted
     dict for {name state} [patch_state] {
         foreach iterm [[$::block findInst $name] getITerms] {
             set net [$iterm getNet]
@@ -298,10 +374,17 @@ proc repair_patch {setup_margin} {
         if {![dict exists $free [$net getName]] && ![$net isSpecial]} { $net setDoNotTouch 1 }
     }
     set before [patch_state]
+    foreach inst $::locked { $inst setPlacementStatus LOCKED }
     repair_design -slew_margin 10 -cap_margin 10
+    moved_start "repair_design"
     repair_timing -setup -setup_margin $setup_margin
+    moved_start "setup repair"
     repair_timing -hold -hold_margin 0.05
-    foreach inst $::locked { $inst setDoNotTouch 0 }
+    moved_start "hold repair"
+    foreach inst $::locked {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+    }
     foreach net [$::block getNets] { $net setDoNotTouch 0 }
     legalize
     touch_changed $before
@@ -352,16 +435,18 @@ foreach round {1 2} {
     extract eco
     report_scenes
     report_stage "patched, routed, extracted"
+    # The flow's extraction reads setup 0.25 ns below sign-off's on the start layout (+0.013
+    # against +0.264 ns) and hold within 3 ps, so setup is repaired here only below -0.10 ns.
     set short 0
     foreach scene {func_slow shift_slow} {
-        if {[worst_slack -max -scene $scene] < 0.05} { set short 1 }
+        if {[worst_slack -max -scene $scene] < -0.10} { set short 1 }
     }
     foreach scene {func_fast shift_fast} {
         if {[worst_slack -min -scene $scene] < 0.05} { set short 1 }
     }
     if {!$short} break
     global_route -start_incremental
-    repair_patch 0.05
+    repair_patch 0.0
     reroute
     route_patch
 }
@@ -398,7 +483,17 @@ foreach entry $removed_boxes {
         [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 close $channel
+set channel [open $::env(FLOW_DIR)/reports/rerouted_nets.txt w]
+dict for {name value} $rerouted {
+    if {[$block findNet $name] ne "NULL" && ![string match eco_* $name]} { puts $channel $name }
+}
+close $channel
+set channel [open $::env(FLOW_DIR)/reports/loaded_cells.txt w]
+puts $channel [join [dict keys $loaded] \n]
+close $channel
 
+# The hand-off steps read the final database under the flow's name for it.
 write_db $::env(FLOW_DIR)/eco.odb
+write_db $::env(FLOW_DIR)/11_eco.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v

@@ -9,7 +9,7 @@ ports. Simulation finds every end point that differs on some drawn value; an end
 misses leaves the patched layout unequal to the new netlist, which the equivalence check of the
 patched layout then finds.
 
-usage: patch_netlist.py LIBERTY OLD.v NEW.v START.def OUT_DIR
+usage: patch_netlist.py LIBERTY OLD.v NEW.v START.v OUT_DIR
 """
 
 import random
@@ -235,16 +235,14 @@ class Design:
 
 
 def main():
-    liberty, old_path, new_path, start_def, out_dir = sys.argv[1:6]
-    start_instances = []
-    for line in open(start_def):
-        if line.startswith("    - "):
-            start_instances.append(line.split()[1].replace("\\", ""))
+    liberty, old_path, new_path, start_path, out_dir = sys.argv[1:6]
     library = read_liberty(liberty)
     old = Design(old_path, library)
     new = Design(new_path, library)
+    start = Design(start_path, library)
     old.compile()
     new.compile()
+    start.compile()
 
     boundary_keys = sorted(set(old.boundary.values()) & set(new.boundary.values()))
     missing = set(old.boundary.values()) ^ set(new.boundary.values())
@@ -259,6 +257,8 @@ def main():
     changed = set()
     old_signature = defaultdict(int)
     new_signature = defaultdict(int)
+    start_signature = defaultdict(int)
+    start_net = {key: net for net, key in start.boundary.items()}
     for index in range(PASSES):
         bias = BIASES[index % len(BIASES)]
         kind, depth = bias
@@ -277,6 +277,9 @@ def main():
             old_signature[net] = hash((old_signature[net], value))
         for net, value in new_values.items():
             new_signature[net] = hash((new_signature[net], value))
+        start_values = start.simulate({start_net[key]: value for key, value in drawn.items() if key in start_net})
+        for net, value in start_values.items():
+            start_signature[net] = hash((start_signature[net], value))
         for point in old.endpoints:
             if point in changed:
                 continue
@@ -339,23 +342,55 @@ def main():
     points = sorted(changed)
     old_cone = old.cone(old.endpoints[p] for p in points)
 
-    # The new cone stops at a net that an unchanged cell of the start layout already drives with
-    # the same function: equal on every drawn value and reading the same sources. Its logic is
-    # then read where it stands rather than copied.
-    placed = set(start_instances)
+    # The new cone stops at a net of the start layout that has the same function: equal on every
+    # drawn value, reading the same sources, and, where they are few enough, equal on every value
+    # of them. The start layout's own netlist is simulated for this, since the flow's repairs
+    # rebuilt some of the synthesized logic under the old names.
+    for key in start.boundary.values():
+        if key not in index:
+            index[key] = len(index)
+    start_support = start.supports(index)
     by_signature = defaultdict(list)
-    for net, (driver, pin) in old.driver.items():
-        if driver is not None and driver in placed and net not in old.boundary:
-            by_signature[old_signature[net]].append(net)
-    reused = {}
-    for net in new.driver:
-        if net in new.boundary or new.driver[net][0] is None:
-            continue
+    for net, (driver, pin) in start.driver.items():
+        if driver is not None and net not in start.boundary:
+            by_signature[start_signature[net]].append(net)
+    def match(net):
         for candidate in by_signature.get(new_signature[net], []):
-            if old_support.get(candidate) == new_support.get(net):
-                reused[net] = candidate
-                break
-    new_cone = new.cone((new.endpoints[p] for p in points), stop=reused)
+            mask = start_support.get(candidate)
+            if mask != new_support.get(net):
+                continue
+            sources = [key for key in index if mask >> index[key] & 1]
+            if len(sources) <= EXHAUSTIVE_SOURCES - 4:
+                size = 1 << len(sources)
+                words = {key: every_value(position, len(sources)) for position, key in enumerate(sources)}
+                full = (1 << size) - 1
+                new_values = new.simulate_cone(new.cone([net]), {new_net[k]: w for k, w in words.items()}, full)
+                start_values = start.simulate_cone(start.cone([candidate]), {start_net[k]: w for k, w in words.items()}, full)
+                if new_values.get(net, 0) != start_values.get(candidate, 0):
+                    continue
+            return candidate
+        return None
+
+    reused = {}
+    new_cone = set()
+    stack = [new.endpoints[p] for p in points]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in new.driver:
+            continue
+        seen.add(net)
+        source = new.driver[net][0]
+        if source is None or net in new.boundary:
+            continue
+        candidate = match(net)
+        if candidate is not None:
+            reused[net] = candidate
+            continue
+        new_cone.add(source)
+        master, connections = new.instances[source]
+        pins = library[master]["pins"]
+        stack.extend(n for p, n in connections.items() if pins[p][0] != "output")
     used = set(new.endpoints[p] for p in points)
     for name in new_cone:
         used.update(new.instances[name][1].values())
@@ -401,7 +436,7 @@ def main():
                 key = new.boundary[net]
                 script.write(f"  {quote(net)} {quote(key)}\n")
             elif net in reused:
-                driver, pin = old.driver[reused[net]]
+                driver, pin = start.driver[reused[net]]
                 script.write(f"  {quote(net)} {quote(driver + '/' + pin)}\n")
         script.write("}\n")
         script.write("set patch_endpoints {\n")

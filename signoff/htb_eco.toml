@@ -1,6 +1,6 @@
 # Release 1.1 with writable event counters, as a functional ECO on its routed layout: the
 # design is the patched copy of the project in the build folder, and the layout the ECO's
-include = "signoff/htb.limits.toml"
+include = ["signoff/htb.limits.toml", "signoff/htb_eco_swept.toml"]
 design = "$build/eco/src/design.json"
 
 [vars]
@@ -12,9 +12,14 @@ def = "$build/eco/flow/final.def"
 gds = "$build/eco/flow/final.gds"
 
 # Release 1.1's final layout, whose digest the ECO stage checks before it starts
+# The cells that the ECO sweeps are listed in the included file, which the stage writes.
 [frozen]
 start = "$build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[rebuilt]]
+committed = "signoff/htb_eco_swept.toml"
+built = "$build/eco/flow/reports/swept.toml"
 
 [[mode]]
 name = "func"
