@@ -328,7 +328,7 @@ $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.gds eco/picture.py
 # the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics
 ECO_PATHS_DIR = $(ECO_DIR)/paths
 .PHONY: eco-paths eco-views
-eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py
+eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py eco/rerouted_nets.py
 	mkdir -p $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after
 	for side in before:$(FLOW_DIR):$(RELEASE_SIGNOFF_OUT) after:$(ECO_FLOW_DIR):$(ECO_SIGNOFF_OUT); do \
 	  IFS=: read -r name flow out <<< "$$side"; \
@@ -340,8 +340,9 @@ eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py
 	      || { tail -3 $(ECO_PATHS_DIR)/$$name/$${corner%%:*}.log; exit 1; }; \
 	  done; \
 	done
+	python3 eco/rerouted_nets.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def $(ECO_PATHS_DIR)/rerouted.txt
 	python3 eco/compare_paths.py $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after \
-	  $(ECO_FLOW_DIR)/reports/patch_cells.txt $(ECO_FLOW_DIR)/reports/loaded_cells.txt $(ECO_FLOW_DIR)/reports/rerouted_nets.txt \
+	  $(ECO_FLOW_DIR)/reports/patch_cells.txt $(ECO_FLOW_DIR)/reports/loaded_cells.txt $(ECO_PATHS_DIR)/rerouted.txt \
 	  $(ECO_PATHS_DIR)/compare.rpt
 
 # the ECO's abstract and clock latency against Release 1.1's

@@ -526,3 +526,118 @@ cases.
        dequeue cycle 6 of its previous win reads the row being written back.
      - a link in flight is not a candidate
      - ``test=admission``, ``test=workload``
+
+Release 1.2 findings
+--------------------
+
+Release 1.2 makes the six event counters writable as a functional ECO on
+Release 1.1's routed layout. The change was reviewed before its patches were
+written (R1 to R6), and the work on it brought further faults (R7 to R12).
+The counter tests of the copy's testbench are in the ``counters`` run, and
+the ECO's figures are in record 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The released testbench expects ERROR from writes of ``ACCEPTED`` and
+       ``DROP_RED``, and it must stay as released.
+     - major
+     - The change travels as patches in ``eco/`` that make applies to a copy
+       in the build folder. The testbench patch turns those two writes to
+       OKAY and adds the ``counters`` run.
+     - ``make eco-src``, the copy's bench at sign-off
+   * - R2
+     - One configuration cannot both rebuild Release 1.1 and judge the
+       patched layout, and ``[frozen]`` in ``htb.toml`` would compare the
+       layout with itself.
+     - major
+     - ``signoff/htb_eco.toml`` judges the copy and the ECO's layout, with
+       Release 1.1's final DEF as the frozen start.
+     - sign-off of both configurations, record 14
+   * - R3
+     - The counters' clock gate enables lie in no register's fan-in cone, so
+       a write without an event would not load and equivalence would fail.
+     - major
+     - The patch's end points include every clock gate enable that
+       changed, and all six counter gates are among them.
+     - ``make eco-patch`` report, sign-off check ``equiv``
+   * - R4
+     - Data + 1 in the same core cycle cannot be told from data at the
+       ports, and a lost event on the write's cycle looks like a write served
+       one cycle later.
+     - major
+     - An assertion in the configuration unit checks every counter in every
+       core cycle after the first core reset. It fired 24 times on a copy
+       that drops that event, where the port tests passed.
+     - every bench run of the copy
+   * - R5
+     - A drop counts six cycles after acceptance while its handle may wait
+       behind ``rel_ready``.
+     - moderate
+     - The meeting-point row keys on the verdict cycle, and a case writes
+       ``DROP_RED`` with ``rel_ready`` held low and red handles waiting.
+     - ``counters`` run
+   * - R6
+     - "Byte for byte equal" to the release layout had nothing to compare
+       with.
+     - moderate
+     - The SHA-256 of Release 1.1's final DEF is committed in
+       ``eco/start.sha256``, and the ECO stage stops on a start with another
+       digest.
+     - ``make eco-start``, CI (seen failing on another digest)
+   * - R7
+     - The first RTL patch took the counters out of the read-only set and
+       thereby out of the address map, so every counter access ended with
+       ERROR.
+     - major
+     - ``select_counter`` joined the decoded addresses. Synthesis showed it
+       first: none of the counter gate enables changed.
+     - ``counters`` run, ``make eco-patch`` report
+   * - R8
+     - Drawn values miss end points that differ only on rare words. The
+       first comparison of the netlists found 193 end points and no clock
+       gate, because a counter write needs a decoded address.
+     - major
+     - End points whose cones read other sources than before are compared
+       on every value of those sources, or of the sources that one cone
+       alone reads, with drawn values for the rest. That found all six
+       gates. 50 end points that read other sources but have too many to try
+       are taken as unchanged and left to the equivalence check.
+     - ``make eco-patch`` report, sign-off check ``equiv``
+   * - R9
+     - Reused nets were chosen by their names in the old synthesized
+       netlist, but the flow's repairs rebuilt logic under those names, and
+       127 registers of the patched netlist differed from the new synthesis.
+     - major
+     - The start layout's own netlist is simulated to choose nets for reuse,
+       each checked on every value of its sources where they are few.
+     - sign-off check ``equiv`` on the ECO
+   * - R10
+     - Packed into the nearest free sites, the patch filled every site
+       around the counters and left more nets than tracks there (18,599
+       router violations after two rounds).
+     - major
+     - The patch is spread so that it takes at most a quarter of the free
+       area of any bin of ten rows.
+     - ECO stage log, sign-off check ``routing``
+   * - R11
+     - Setup repair moved six held start cells, which the frozen placement
+       check counts.
+     - moderate
+     - Start cells are locked during repairs, and any that moved is put back
+       before legalization. The stage prints the count after each step.
+     - sign-off check ``frozen``
+   * - R12
+     - The patch's loads and longer routes on start nets took the
+       configuration read paths from +0.538 ns to -0.106 ns at sign-off.
+     - major
+     - Every start net that the patch reads feeds it through a buffer beside
+       the driver.
+     - ``make eco-paths``, record 14

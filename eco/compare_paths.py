@@ -3,7 +3,7 @@ after the ECO, each with its slack in both layouts.
 
 A path moved by more than LIMIT_NS is listed with what it shares with the patch: a cell of the
 patch on the path, a start cell on the path whose output the patch loads, or a start net on the
-path that the ECO routed again. The rest are reported as unexplained and the script exits 1.
+path whose route differs from the start's, routed again by the ECO or moved by the router. The rest are reported as unexplained and the script exits 1.
 
 usage: compare_paths.py BEFORE_DIR AFTER_DIR PATCH_CELLS LOADED_CELLS REROUTED_NETS OUT
 """
@@ -57,7 +57,7 @@ def main():
                     elif (set(c.replace("\\", "") for c in old[2]) | cells) & loaded:
                         cause = "the patch loads a start cell on the path"
                     elif set(n.replace("\\", "") for n in old[3] + new[3]) & rerouted:
-                        cause = "a start net on the path was routed again"
+                        cause = "a start net on the path was routed again or moved"
                     else:
                         cause = "UNEXPLAINED"
                         unexplained += 1

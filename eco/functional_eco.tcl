@@ -22,6 +22,20 @@ foreach corner {slow fast} check {max min} {
         -fields {slew cap} -digits 3 > $::env(FLOW_DIR)/reports/paths_start_$corner.rpt
 }
 
+# Nets of the start's paths that have little setup slack to spare are routed first and give way
+# last, so that the router does not move their wires to make room for the patch.
+set protected {}
+foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.8] {
+        foreach point [get_property $path points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {$net ne ""} { dict set protected [get_full_name $net] 1 }
+        }
+    }
+}
+set protected [dict keys $protected]
+puts "ECO: [llength $protected] nets of start paths within 0.8 ns of failing are routed first"
+
 set start_cells {}
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -359,10 +373,32 @@ proc reroute {} {
     global_route -end_incremental
 }
 
-# Repairs change only the patch's cells and the nets that they connect. Every other cell and net
-# is held, so that the rest of the layout keeps its sizes and routes.
+# Repairs size and buffer only the patch's cells, and may buffer the nets that the ECO or the
+# router routed again: every start cell is held in size and place, and every other net is held.
+# The router moves neighbouring wires to make room, and that alone took the configuration read
+# paths to -0.09 ns and a scan enable net over its slew limit at sign-off.
+set router_moved {}
+proc wire_lengths {} {
+    set lengths {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { dict set lengths [$net getName] [$wire getLength] }
+    }
+    return $lengths
+}
+proc note_router_moves {before} {
+    set moved 0
+    dict for {name length} [wire_lengths] {
+        if {[dict exists $before $name] && [dict get $before $name] != $length && ![dict exists $::rerouted $name]} {
+            dict set ::router_moved $name 1
+            incr moved
+        }
+    }
+    puts "ECO: the router moved the wires of $moved more nets"
+}
+
 proc repair_patch {setup_margin} {
-    set free $::rerouted
+    set free [dict merge $::rerouted $::router_moved]
     dict for {name state} [patch_state] {
         foreach iterm [[$::block findInst $name] getITerms] {
             set net [$iterm getNet]
@@ -376,6 +412,7 @@ proc repair_patch {setup_margin} {
     set before [patch_state]
     foreach inst $::locked { $inst setPlacementStatus LOCKED }
     repair_design -slew_margin 10 -cap_margin 10
+    repair_scan_enable
     moved_start "repair_design"
     repair_timing -setup -setup_margin $setup_margin
     moved_start "setup repair"
@@ -391,7 +428,8 @@ proc repair_patch {setup_margin} {
 }
 
 proc route_patch {} {
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    set lengths [wire_lengths]
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -first_nets $::protected \
         -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
 
     # Rerouted long nets can break the antenna rule again, so diodes and routes are repeated
@@ -400,7 +438,7 @@ proc route_patch {} {
         set violations [detailed_route_num_drvs]
         set antennas [check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antenna.rpt]
         puts "ECO: round $round, $violations routing violations, $antennas antenna violations"
-        if {$violations == 0 && $antennas == 0} return
+        if {$violations == 0 && $antennas == 0} break
         if {$antennas > 0} {
             global_route -start_incremental
             set before [patch_state]
@@ -409,9 +447,10 @@ proc route_patch {} {
             touch_changed $before
             reroute
         }
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -first_nets $::protected \
             -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
     }
+    note_router_moves $lengths
 }
 
 # global routes of the patch, then repairs on them
@@ -431,22 +470,31 @@ report_stage "patched and repaired, global routes"
 route_patch
 
 # repairs on extracted parasitics, while any slack is short of its margin
-foreach round {1 2} {
+foreach round {1 2 3} {
     extract eco
     report_scenes
     report_stage "patched, routed, extracted"
-    # The flow's extraction reads setup 0.25 ns below sign-off's on the start layout (+0.013
-    # against +0.264 ns) and hold within 3 ps, so setup is repaired here only below -0.10 ns.
+    # Sign-off read the configuration read paths up to 0.03 ns below this extraction, so
+    # setup keeps that much here.
     set short 0
     foreach scene {func_slow shift_slow} {
-        if {[worst_slack -max -scene $scene] < -0.10} { set short 1 }
+        if {[worst_slack -max -scene $scene] < 0.03} { set short 1 }
     }
+    set misses 0
+    foreach mode {func shift} {
+        set_mode $mode
+        incr misses [sta::max_slew_violation_count]
+        incr misses [sta::max_capacitance_violation_count]
+    }
+    set_mode func
+    puts "ECO: $misses slew and capacitance misses"
+    if {$misses > 0} { set short 1 }
     foreach scene {func_fast shift_fast} {
         if {[worst_slack -min -scene $scene] < 0.05} { set short 1 }
     }
     if {!$short} break
     global_route -start_incremental
-    repair_patch 0.0
+    repair_patch 0.03
     reroute
     route_patch
 }
@@ -484,7 +532,7 @@ foreach entry $removed_boxes {
 }
 close $channel
 set channel [open $::env(FLOW_DIR)/reports/rerouted_nets.txt w]
-dict for {name value} $rerouted {
+dict for {name value} [dict merge $rerouted $router_moved] {
     if {[$block findNet $name] ne "NULL" && ![string match eco_* $name]} { puts $channel $name }
 }
 close $channel
