@@ -243,12 +243,14 @@ paths: $(HANDOFF_FLOW_DIR)/eco.odb
 	  cat $(PATHS_DIR)/worst_$${corner%%:*}.rpt; \
 	done
 
-# everything from a clean checkout and the project's own checks, then the sign-off command and
-# the hand-off views, which take its parasitics
+# everything from a clean checkout and the project's own checks, then the sign-off command on
+# Release 1.1 and on its ECO, and the hand-off views of the ECO's layout, which take its
+# parasitics, with the comparisons against Release 1.1
 SIGNOFF_ARGS ?=
-signoff: gds picture own-checks check-withdrawn check-macro-slew
+signoff: gds picture own-checks check-withdrawn check-macro-slew eco-gds eco-picture eco-checks
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory handoff-compare
+	signoff run signoff/htb_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory handoff-compare release-handoff eco-views eco-paths
 
 # functional ECO of Release 1.1
 # The patches in eco/ apply to a copy of the project, which is synthesized on its own. The released
