@@ -12,6 +12,8 @@ KIT_DIR = $(BUILD)/kit
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 STAMPS = $(BUILD)/stamps
+ECO_DIR = $(BUILD)/eco
+ECO_FLOW_DIR = $(ECO_DIR)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -165,7 +167,7 @@ $(RELEASE_SPEF) &: | $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds
 
 # $(1) views folder, $(2) flow folder of the layout, $(3) its sign-off run
 define handoff_views
-@recorded=$$(grep -so '"[^"]*final\.def": *"[0-9a-f]*"' $(3)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
+@recorded=$$(grep -so '"$(2)/final\.def": *"[0-9a-f]*"' $(3)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
   test -n "$$recorded" -a "$$recorded" = "$$(sha256sum < $(2)/final.def | cut -c1-64)" \
   || { echo "no sign-off run of $(2)/final.def in $(3): run make signoff, or remove $(3)"; exit 1; }
 rm -rf $(1) && mkdir -p $(1)/logs
@@ -250,13 +252,12 @@ SIGNOFF_ARGS ?=
 signoff: gds picture own-checks check-withdrawn check-macro-slew eco-gds eco-picture eco-checks
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 	signoff run signoff/htb_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory handoff-compare release-handoff eco-views eco-paths
+	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-views eco-paths
 
 # functional ECO of Release 1.1
 # The patches in eco/ apply to a copy of the project, which is synthesized on its own. The released
 # RTL, testbench, constraints and flow stay as they are, so that the release layout above is still
 # rebuilt from them and is the ECO's start.
-ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -283,7 +284,6 @@ $(ECO_SYNTH_DIR)/htb.v: $(STAMPS)/eco_synth.sum
 
 # The ECO starts from Release 1.1's routed and filled layout as this project rebuilds it, and
 # from no other: a patch proved on another start is not that release's.
-ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_START_DIGEST = $(shell cat eco/start.sha256)
 
 .PHONY: eco-patch eco eco-start eco-gds eco-picture

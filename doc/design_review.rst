@@ -635,9 +635,13 @@ the ECO's figures are in record 14.
        before legalization. The stage prints the count after each step.
      - sign-off check ``frozen``
    * - R12
-     - The patch's loads and longer routes on start nets took the
-       configuration read paths from +0.538 ns to -0.106 ns at sign-off.
+     - The patch's loads on start nets, and the router's moves of
+       neighbouring wires to make room for it, took the configuration read
+       paths from +0.538 ns to -0.106 ns at sign-off, and a scan net to
+       1.515 ns of slew against 1.5 ns.
      - major
      - Every start net that the patch reads feeds it through a buffer beside
-       the driver.
-     - ``make eco-paths``, record 14
+       its driver, the start's near-critical nets are routed first, repairs
+       may buffer the nets that the router moved, and no patch cell goes
+       into the bins of the read mux. Sign-off then read +0.079 ns (run 39).
+     - ``make eco-paths``, runs 31 to 39, record 14

@@ -34,6 +34,21 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 22    13      sign-off         sign-off, whole   +0.264     0         +0.113     1         0     88,454  57%
 23    13      sign-off         release sign-off  +0.264     0         +0.113     1         0     88,454  57%
 24    10      GDS              sign-off          +0.350     0         +0.113     1         0     87,924  57%
+25    14      ECO, routed      n/a               n/a        n/a       n/a        n/a       18599 n/a     n/a
+26    14      ECO, routed      n/a               n/a        n/a       n/a        2112      58    n/a     n/a
+27    14      ECO, filled      extraction        -24.789    n/a       n/a        n/a       0     89,012  n/a
+28    14      ECO, filled      extraction        -2.856     n/a       n/a        n/a       0     n/a     n/a
+29    14      ECO, filled      extraction        -0.422     -16.4     +0.104     n/a       0     89,704  n/a
+30    14      ECO, filled      sign-off          -0.009     n/a       n/a        n/a       0     89,423  n/a
+31    14      ECO, filled      sign-off          -0.106     n/a       +0.113     n/a       0     89,841  n/a
+32    14      ECO, filled      sign-off          -0.044     n/a       +0.113     n/a       0     89,513  n/a
+33    14      ECO, filled      sign-off          -0.093     n/a       +0.113     n/a       0     89,435  n/a
+34    14      ECO, stopped     n/a               n/a        n/a       n/a        n/a       n/a   n/a     n/a
+35    14      ECO, filled      sign-off          -0.009     n/a       +0.113     n/a       0     89,828  n/a
+36    14      ECO, filled      sign-off          -0.060     n/a       +0.113     n/a       0     89,437  n/a
+37    14      ECO, filled      extraction        +0.009     0         +0.110     n/a       0     90,228  n/a
+38    14      ECO, filled      extraction        -1.083     -60.0     +0.110     n/a       0     89,541  n/a
+39    14      ECO, filled      sign-off          +0.079     0         +0.113     n/a       0     89,496  n/a
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -62,3 +77,10 @@ from a clean clone, with the same layout.
 Run 24 came before runs 17 to 22 but is numbered after them: it is the RTL
 with the clock gates of record 10 on the flow of Release 1.0, with its slack
 and power taken from sign-off's slack and power checks alone.
+
+Runs 25 to 39 are the functional ECO of Release 1.2 (record 14), each from
+Release 1.1's final layout and each a run of the ECO stage alone. Their
+overflow is the incremental global route's, and the cells are those of the
+stage's last report. Run 30's sign-off slack is before the patch read the
+start layout's own netlist, so its layout failed equivalence. Run 37 met
+timing and went over the cell area goal. Run 39 is the ECO as kept.

@@ -17,3 +17,21 @@ htb,setup_slack_ns,0.263593
 htb,synth_cells,73187
 htb,timed_endpoints,87122
 htb,wire_length_um,5.58808e+06
+htb_eco,bench_cycles,7047
+htb_eco,bench_dequeue_cycles_per_descriptor,2
+htb_eco,bench_enqueue_cycles_per_descriptor,2
+htb_eco,bench_output_latency_cycles,5
+htb_eco,bench_verdict_latency_cycles,7
+htb_eco,cell_area_um2,996748
+htb_eco,core_area_um2,6.5317e+06
+htb_eco,die_area_um2,6.64345e+06
+htb_eco,excepted_endpoints,354
+htb_eco,exceptions,16
+htb_eco,hold_slack_ns,0.113291
+htb_eco,max_delays_ns,9.615
+htb_eco,period_ns,9.615
+htb_eco,power_mw,172.67
+htb_eco,setup_slack_ns,0.07863
+htb_eco,synth_cells,74260
+htb_eco,timed_endpoints,87122
+htb_eco,wire_length_um,5.70361e+06
