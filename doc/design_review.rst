@@ -532,7 +532,7 @@ Release 1.2 findings
 
 Release 1.2 makes the six event counters writable as a functional ECO on
 Release 1.1's routed layout. The change was reviewed before its patches were
-written (R1 to R6), and the work on it brought further faults (R7 to R12).
+written (R1 to R6), and the work on it brought further faults (R7 to R13).
 The counter tests of the copy's testbench are in the ``counters`` run, and
 the ECO's figures are in record 14.
 
@@ -645,3 +645,14 @@ the ECO's figures are in record 14.
        may buffer the nets that the router moved, and no patch cell goes
        into the bins of the read mux. Sign-off then read +0.079 ns (run 39).
      - ``make eco-paths``, runs 31 to 39, record 14
+   * - R13
+     - The router moved the wires of 73 clock nets around the patch, so the
+       link registers' mean clock latency rose 15 ps at ss_100C_1v60 against
+       5 ps allowed, and a few ingress and release registers are up to
+       0.15 ns later.
+     - moderate
+     - None found. Routing the clock nets first left the layout byte for
+       byte the same, and the frozen clock tree may not be repaired. The
+       integration notes give the chip the new figures, and the item stands
+       in ``signoff/pending``.
+     - ``make eco-views``, record 14

@@ -64,8 +64,8 @@ each direction with a maximum delay of one ``clk`` period, so no chip-level
 exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
 
-The insertion delay below is measured on the final layout of Release 1.1
-(run 22) with the parasitics that sign-off extracts and times with. It
+The insertion delay below is measured on the final layout of Release 1.2
+(run 40) with the parasitics that sign-off extracts and times with. It
 counts from each clock pin, driven by a ``sky130_fd_sc_hd__buf_4`` as the
 constraints assume, to every sink. The delay of a sink is the midpoint of
 its early and late arrival, which takes out the 5% derates. It is the same
@@ -84,20 +84,20 @@ its outputs. ``make handoff`` prints these figures and writes them to
      - ff_n40C_1v95, min / mean / max
    * - ``clk``
      - 18,867 registers
-     - 3.644 / 3.920 / 4.139 ns
-     - 1.317 / 1.436 / 1.512 ns
+     - 3.645 / 3.925 / 4.139 ns
+     - 1.317 / 1.438 / 1.512 ns
    * - ``clk``
-     - 408 link registers, among them
-     - 3.696 / 3.933 / 4.079 ns
-     - 1.377 / 1.447 / 1.495 ns
+     - 440 link registers, among them
+     - 3.696 / 3.948 / 4.112 ns
+     - 1.377 / 1.450 / 1.496 ns
    * - ``clk``
      - 28 clock pins of the 14 macros
-     - 3.451 / 3.619 / 3.900 ns
+     - 3.451 / 3.620 / 3.900 ns
      - 1.247 / 1.314 / 1.402 ns
    * - ``hclk``
      - 92 registers
-     - 0.648 / 0.650 / 0.653 ns
-     - 0.265 / 0.266 / 0.268 ns
+     - 0.648 / 0.651 / 0.653 ns
+     - 0.265 / 0.267 / 0.268 ns
 
 The port budgets count from the mean at the registers. They hold if the chip
 clocks the registers at the far end of each port that long after the
@@ -142,6 +142,59 @@ be balanced to the figures of Release 1.1. ``make handoff-check`` fails if
 the mean delay of the link registers moves more than 50 ps from 3.933 ns and
 1.447 ns, so that a later layout either keeps these figures or states its
 own.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a functional ECO on the routed layout of Release 1.1. Its
+outline, pins, pin order, supply straps, macros and clock tree cells are
+those of Release 1.1, and its abstract has the same size, obstructions and
+pin shapes, so the chip's floorplan and routing to the block hold.
+
+For software, the six event counters (``DROP_MALFORMED`` to ``SENT``,
+0x0010 to 0x0024) become writable. A write loads the counter in the core
+cycle that serves it and ends with OKAY, and an event of that cycle counts on
+top of the written data. Every other register and response is unchanged.
+The interface specification of Release 1.2 gives the rule and the meeting
+point of a counter write with traffic; it is the released document with the
+patch ``eco/spec.patch`` applied, which ``make eco-src`` writes to
+``build/eco/src/doc``.
+
+The clock tree's cells and places are unchanged, but the router moved the
+wires of 73 clock nets around the patch. The mean delay of the link
+registers, measured as in the table above, moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Mean ``clk`` delay of the link registers
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Release 1.1 (run 22), 408 registers
+     - 3.933 ns
+     - 1.447 ns
+   * - Release 1.2 (run 40), 440 registers
+     - 3.948 ns
+     - 1.450 ns
+   * - change
+     - +15 ps
+     - +3 ps
+
+The latest link register moves from 4.079 ns to 4.112 ns at ss_100C_1v60.
+The 32 registers of ``SENT`` now count among the link registers, because
+``deq_ready`` reaches them through the counter's adder, and a few ingress and
+release registers take their clock up to 0.15 ns later than in Release 1.1.
+The chip should balance to the figures of Release 1.2. ``make handoff-check``
+still holds the mean within 50 ps of Release 1.1's figures.
+
+At the ports, the new path from ``deq_ready`` to the ``SENT`` counter sets the
+link inputs' setup time at ss_100C_1v60 to 0.722 ns (0.282 ns in Release
+1.1), which leaves +0.125 ns of the 4.3 ns budget, and the link inputs' hold
+slack at ff_n40C_1v95 is +0.130 ns (+0.148 ns). The link outputs' latest
+clock-to-output at ss_100C_1v60 is 7.491 ns (7.375 ns), with +1.359 ns of
+slack (+1.470 ns). Every other port group moved by less than 10 ps. The
+section on timing at the ports gives the figures of Release 1.2.
 
 Resets, modes and straps
 ------------------------
@@ -282,7 +335,9 @@ end. These are the bounds of the clock crossings inside the block, and no
 port arc crosses between the clocks.
 
 The table below gives the port timing of the hand-off views of Release 1.1's
-layout (run 22), as ``make handoff-check`` reads them back. Each view is read
+layout (run 22), as ``make handoff-check`` reads them back. Release 1.2's
+differ only as its section under Clocks states, and ``make handoff-check``
+writes them to ``build/handoff/views.rpt``. Each view is read
 alone into a wrapper netlist with the mode's clocks at its ports, driven as
 the inputs are. The budgets are set as external delays from a virtual clock,
 whose latency is the arrival at the block's clock pin plus the mean register
@@ -456,7 +511,10 @@ sign-off does. For each port it takes the worst path that starts or ends at
 the port and compares its slack with the slack through the view. A positive
 difference means that the view reads more slack than the block has, so the
 view is optimistic there. The table gives the worst slack of each group on
-both sides and their difference, for Release 1.1's layout (run 22).
+both sides and their difference, for Release 1.1's layout (run 22). On
+Release 1.2's layout (run 40) the views read at most 8 ps more slack than the
+block (the ``pause`` and scan inputs), and ``build/handoff/compare.rpt``
+holds that comparison.
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +717,11 @@ ss_100C_1v60 and 0.166 ns at ff_n40C_1v95 (``make check-macro-slew``).
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff`` from the final
-database and the parasitics of the sign-off run of the same layout, which
-``make signoff`` makes first. Each timing view is written in a session of its
+``make handoff`` writes every view into ``build/handoff`` from the ECO's
+final database (Release 1.2) and the parasitics of the sign-off run of the
+same layout, which ``make signoff`` makes first. ``make release-handoff``
+writes Release 1.1's views into ``build/handoff-1.1`` the same way, and
+``make eco-views`` compares the two abstracts and clock reports. Each timing view is written in a session of its
 own, with the libraries of one corner and the constraints of one mode, so
 that the fast views keep their own clock-to-output. The constraints are read
 without their driving cells, which the level above supplies, and their
@@ -711,12 +771,12 @@ met5 open, but for the supply pins.
        before its obstructions are trimmed
      - ``logs/``
 
-The parasitics are taken from ``build/signoff/htb/parasitics``, or from the
-sign-off run that ``SIGNOFF_OUT`` names. ``make handoff`` refuses them unless
+The parasitics are taken from ``build/signoff/htb_eco/parasitics``, or from
+the sign-off run that ``SIGNOFF_OUT`` names. ``make handoff`` refuses them unless
 that run's ``report.json`` records the checksum of the same ``final.def``.
 Where no run has written them, it runs sign-off's extraction alone
-(``signoff run signoff/htb.toml --only parasitics``), which took 5 minutes on
-three cores.
+(``signoff run signoff/htb_eco.toml --only parasitics``), which took 5
+minutes on three cores for Release 1.1.
 
 ``make handoff-check`` adds ``views.rpt``, the table of the section on
 timing at the ports, and the wrapper netlists, the slack of each port and

@@ -195,3 +195,128 @@ router moves neighbouring wires to make room: the configuration read mux
 sits among the counters, and its paths lost up to 0.64 ns where its wires
 were moved and coupled to the patch's (runs 31 to 36), until the patch was
 kept out of its bins (run 39).
+
+A further run kept run 39's placement and routed every clock net first as
+well, since run 39 had moved the wires of 73 clock nets. Its final DEF was
+byte for byte that of run 39: the router still moves wires that it has
+already routed, whatever their order, so that change was not kept.
+
+Sign-off
+--------
+
+Run 40 is ``signoff run signoff/htb_eco.toml --record -j 8`` on run 39's
+layout, which wrote the ``htb_eco`` rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       7 of 7 items passed
+         note: placement: frozen.except allows 421 changes
+   PASS  coverage     4 of 4 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS htb_eco: 31 passed; not applicable: levels, faults, record
+
+===============================  ==============  ==============
+Figure                           Release 1.1     Release 1.2
+===============================  ==============  ==============
+setup, func, ss_100C_1v60        +0.264 ns       +0.079 ns
+hold, ff_n40C_1v95               +0.113 ns       +0.113 ns
+setup, shift, ss_100C_1v60       +6.206 ns       +6.099 ns
+power on the workload            172.5 mW        172.7 mW
+clock, registers, logic          19.8, 18.1,     19.9, 18.1,
+                                 22.5 mW         22.6 mW
+cell area                        990,357 um2     996,748 um2
+cells, final                     88,454          89,496
+cells, synthesis (sign-off)      73,187          74,260
+wire length                      5.59 m          5.70 m
+IR drop                          0.06%           0.06%
+coverage                         100%, 100%      100%, 100%
+mutants caught                   28/30, 19/20    28/30, 19/20
+===============================  ==============  ==============
+
+The frozen check keeps ports, pins, pin order, outline, clock tree and
+placement, with Release 1.1's final DEF as its start. Its figures are 1,448
+cells added, 421 removed, none resized or moved, and 2,945 nets routed
+again. The removed cells are the swept ones, which ``swept.toml`` lists and
+the configuration includes as ``except``. Against the synthesized
+difference, the 755 copied cells stand for the copy's cones, the 421 swept
+cells for the release's 595 (the layout had repaired and buffered them), and
+the other 693 added cells are the 277 buffers on start nets, repair buffers
+and resized copies, and antenna diodes.
+
+On the copy's RTL the second and third mutant draws catch 27 of 30 and 16 of
+20, and 28 of 30 and 15 of 20, the same scores as on Release 1.1's RTL.
+
+Own checks
+----------
+
+``make eco-checks`` on run 39's layout: scan shift through all nine chains
+(2,358 or 2,359 flops on chains 0 to 7, 92 on chain 8, none wrong), the
+four-state reset simulation on the copy's RTL and on the patched netlist
+(``XPROP PASS`` on both, 64 of 64 descriptors sent after a core reset with
+the pool full), and equivalence of the patched netlist with the copy's RTL
+(EQUIVALENT, 14 s).
+
+``make eco-views`` compares the hand-off views of both releases, built from
+each layout's sign-off parasitics:
+
+.. code-block:: text
+
+   abstract: size 3260.94 BY 2037.28, 274 pins, 274 with equal direction, use and shapes;
+     antenna figures differ on 0 pins; obstructions equal
+   func ss_100C_1v60 clk links        3.933 (3.696, 4.079) -> 3.948 (3.696, 4.112)  +15.0 ps  FAIL over 5 ps
+   func ff_n40C_1v95 clk links        1.447 (1.377, 1.495) -> 1.450 (1.377, 1.496)  +3.0 ps
+   func ss_100C_1v60 hclk registers   0.650 (0.648, 0.653) -> 0.651 (0.648, 0.653)  +1.0 ps
+   eco-views: 2 misses
+
+The link registers of Release 1.2 are 440, the 32 registers of ``SENT``
+among them, which ``deq_ready`` now reaches. On the 409 registers that both
+reach, the late arrival at ss_100C_1v60 moves by 7 ps on average and by up to
+0.15 ns at ``clknet_leaf_408_clk`` (``u_release.count``), whose trunk the
+router moved. The target is missed and stands in ``signoff/pending``. The
+check failed as it must on a copy of Release 1.1's views with one pin moved
+by 0.92 um and the link latency raised by 7 ps.
+
+``make eco-paths`` on the parasitics of run 40 (excerpt):
+
+.. code-block:: text
+
+   setup at the slow corner, the 20 worst endpoints before and after, slacks in ns
+     before    after   moved  endpoint  (start)  cause
+      0.305    0.305  +0.000  u_search.candidate_offset[39]$_DFF_PP0_/D  (u_timers.in_flight[321]...)
+      0.538    0.079  -0.459  u_config.access_read_data[12]$_DFFE_PP_/D  (u_shaper.cfg_stage[2]...)
+             a start net on the path was routed again or moved
+      0.624    0.281  -0.343  u_config.access_read_data[2]$_DFFE_PP_/D  (u_config.command_address[6]...)
+             patch cell on the path
+      0.521    0.290  -0.231  u_shaper.lb_b0_w0.u_macro/csb0  (u_config.table_index[8]...)
+             a start net on the path was routed again or moved
+   hold at the fast corner, the 20 worst endpoints before and after
+      0.113    0.113  +0.000  u_ingress.stage_flow[32]$_DFF_P_/D  (u_ingress.stage_flow[23]...)
+      0.133    0.125  -0.008  u_timers.g_link[33].timer[20]$_DFF_P_/SCD  (u_timers.g_link[22]...)
+   paths outside the patch moved by more than 20 ps without a cause found: 0
+
+Every path among the 20 worst of either layout that moved by more than 20 ps
+has a patch cell on it or a start net whose route the ECO or the router
+changed. The read paths and the ``lb_b0_w0`` chip select lost between 0.23
+and 0.48 ns that way, and the worst hold paths moved by at most 9 ps. On run
+33's layout the same script found four read paths that it could not explain
+and failed, which led to comparing the routes of every start net.
+
+The picture ``htb_eco_patch.png`` shows the ECO's layout with the patch's
+cells in red and the swept cells in green, each as a square of 12 um.
+
+CI
+--
+
+A fresh clone of commit ``a462b0b`` with an empty HOME rebuilt Release 1.1
+and the ECO byte for byte at 7 threads (final DEFs 3a25b68d... and
+82ffb405..., as in run 40), and its ECO stage took 106 s. Three steps failed
+on faults of the make file and the CI script that were then mended: the
+copy's bench ran before the stage that makes the copy, and the hand-off
+targets read the ECO's folder before it was defined.
