@@ -263,6 +263,10 @@ four-state reset simulation on the copy's RTL and on the patched netlist
 the pool full), and equivalence of the patched netlist with the copy's RTL
 (EQUIVALENT, 14 s).
 
+The withdrawn-macro script, run by hand on the copy's synthesized netlist and
+the ECO's netlist, DEF and GDS, found no reference of the withdrawn macro
+(``make check-withdrawn`` itself reads Release 1.1's files).
+
 ``make eco-views`` compares the hand-off views of both releases, built from
 each layout's sign-off parasitics:
 
@@ -320,3 +324,39 @@ and the ECO byte for byte at 7 threads (final DEFs 3a25b68d... and
 on faults of the make file and the CI script that were then mended: the
 copy's bench ran before the stage that makes the copy, and the hand-off
 targets read the ECO's folder before it was defined.
+
+A fresh clone of commit ``d6db87a``, with those faults mended, passed all 19
+steps with an empty HOME in 2,373 s on 7 cores, beside the release run. That
+is over CI's aim of 30 minutes; the ECO stage, the copy's bench and coverage
+and the ECO's layout checks add about 12 minutes.
+
+Release sign-off
+----------------
+
+Run 41 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``d6db87a`` with an empty build folder, 4,404 s on 8 cores. It rebuilt
+Release 1.1's final DEF (3a25b68d...) and the ECO's (82ffb405...) byte for
+byte, and the ECO stage took 121 s there. The project's own checks passed on
+both layouts, and sign-off passed on both configurations:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS htb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS htb_eco: 32 passed; not applicable: levels, faults
+   paths outside the patch moved by more than 20 ps without a cause found: 0
+   func ss_100C_1v60 clk links   3.933 (3.696, 4.079) -> 3.948 (3.696, 4.112)  +15.0 ps  FAIL over 5 ps
+   eco-views: 2 misses
+
+The hand-off views of the ECO met every port budget in both modes at both
+corners, and read at most 8 ps more slack than the block's own timing. The
+make call ended with the error of ``make eco-views``, the clock latency miss
+that stands in ``signoff/pending``; nothing else failed.
+
+What was not run: the ECO's own checks do not include the withdrawn-macro
+target or the macro input slew script on its layout (the first was run by
+hand, and sign-off's electrical check covers the macro pins' slew), and the
+placement estimate gap of record 12 was not measured on the ECO.
+

@@ -49,6 +49,8 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 37    14      ECO, filled      extraction        +0.009     0         +0.110     n/a       0     90,228  n/a
 38    14      ECO, filled      extraction        -1.083     -60.0     +0.110     n/a       0     89,541  n/a
 39    14      ECO, filled      sign-off          +0.079     0         +0.113     n/a       0     89,496  n/a
+40    14      sign-off         sign-off, whole   +0.079     0         +0.113     n/a       0     89,496  57%
+41    14      sign-off         release sign-off  +0.079     0         +0.113     n/a       0     89,496  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -83,4 +85,7 @@ Release 1.1's final layout and each a run of the ECO stage alone. Their
 overflow is the incremental global route's, and the cells are those of the
 stage's last report. Run 30's sign-off slack is before the patch read the
 start layout's own netlist, so its layout failed equivalence. Run 37 met
-timing and went over the cell area goal. Run 39 is the ECO as kept.
+timing and went over the cell area goal. Run 39 is the ECO as kept, run 40
+its whole sign-off with ``--record``, and run 41 the release sign-off of both
+configurations from a clean clone, which rebuilt run 39's layout byte for
+byte.
