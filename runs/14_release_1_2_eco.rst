@@ -44,7 +44,7 @@ RTL patch, and it changes nothing else in the bench. Its hunks:
    address-phase and response cycles;
 6. ``test_config`` expects OKAY from its writes of ``ACCEPTED`` and
    ``DROP_RED``;
-7. the helpers and ``test_counters``: ERROR from ``ID``, ``STATUS`` and
+7. the new tasks and ``test_counters``: ERROR from ``ID``, ``STATUS`` and
    unmapped addresses, write and read back of each counter, a wrap from
    0xFFFF_FFFF with one event, ``DROP_RED`` written with ``rel_ready`` low and
    red handles waiting, each counter's write swept one cycle at a time over
