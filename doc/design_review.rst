@@ -651,8 +651,10 @@ the ECO's figures are in record 14.
        5 ps allowed, and a few ingress and release registers are up to
        0.15 ns later.
      - moderate
-     - None found. Routing the clock nets first left the layout byte for
-       byte the same, and the frozen clock tree may not be repaired. The
+     - None found in three attempts: routing the clock nets first left the
+       layout byte for byte the same, and a sparser patch or one kept out of
+       the trunk buffers' bins still moved the mean by 6.3 and 5.7 ps. The
+       frozen clock tree may not be repaired. The
        integration notes give the chip the new figures, and the item stands
        in ``signoff/pending``.
      - ``make eco-views``, record 14

@@ -196,10 +196,26 @@ sits among the counters, and its paths lost up to 0.64 ns where its wires
 were moved and coupled to the patch's (runs 31 to 36), until the patch was
 kept out of its bins (run 39).
 
-A further run kept run 39's placement and routed every clock net first as
-well, since run 39 had moved the wires of 73 clock nets. Its final DEF was
-byte for byte that of run 39: the router still moves wires that it has
-already routed, whatever their order, so that change was not kept.
+Three further attempts at the link registers' clock latency followed, after
+the release sign-off, each from the same start and none kept. They were judged
+by the mean late arrival of Release 1.1's 409 link registers at ss_100C_1v60
+in the stage's own extraction, where run 39 moves 4.1528 to 4.1594 ns
+(+6.6 ps) and the latest register by +105 ps:
+
+==========================================================  ==========  ==========
+Attempt                                                     mean        latest
+==========================================================  ==========  ==========
+every clock net routed first as well (run 39 had moved the  +6.6 ps     +105 ps
+wires of 73); the final DEF was run 39's byte for byte
+the patch spread to a sixth of each bin's free area         +6.3 ps     +159 ps
+no patch cell in a bin that holds a buffer of the clock     +5.7 ps     +93 ps
+tree above its leaves
+==========================================================  ==========  ==========
+
+None reaches 5 ps, on this population or on the 440 registers of Release 1.2
+that the views count. The router moves wires that it has already routed,
+whatever their order, and the frozen clock tree may not be repaired, so the
+target stands missed with run 40's figure, +15 ps.
 
 Sign-off
 --------
