@@ -212,7 +212,9 @@ no patch cell in a bin that holds a buffer of the clock     +5.7 ps     +93 ps
 tree above its leaves
 ==========================================================  ==========  ==========
 
-None reaches 5 ps, on this population or on the 440 registers of Release 1.2
+Each was the stage script with the one change named and a report of those
+arrivals, run by hand and not committed. None reaches 5 ps, on this
+population or on the 440 registers of Release 1.2
 that the views count. The router moves wires that it has already routed,
 whatever their order, and the frozen clock tree may not be repaired, so the
 target stands missed with run 40's figure, +15 ps.
