@@ -296,7 +296,8 @@ $(ECO_DIR)/patch/patch.tcl: $(STAMPS)/eco_patch.sum
 	tail -2 $(@D)/patch.log
 
 eco: $(ECO_FLOW_DIR)/eco.odb
-$(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl eco/functional_eco.tcl eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
+ECO_STAGE_SCRIPTS = eco/functional_eco.tcl eco/repair.tcl eco/sites.tcl eco/route_held.tcl eco/splice_def.py eco/round.tcl eco/read_back.tcl
+$(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl $(ECO_STAGE_SCRIPTS) eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
 define check_start
 @digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(ECO_START_DIGEST)" \
   || { echo "the start $(FLOW_DIR)/final.def has digest $$digest, not Release 1.1's $(ECO_START_DIGEST)"; exit 1; }
@@ -306,14 +307,32 @@ eco-start: $(FLOW_DIR)/final.def
 	$(check_start)
 	@echo "the start $(FLOW_DIR)/final.def is Release 1.1's"
 
+# The stage edits the start in one session and routes the changed nets in another, in which
+# every other net is held, then splices their wiring into the edited layout. Each round reads
+# that layout back and either repairs it for another routing pass or fills it.
 $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	$(check_start)
 	rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	cp $(FLOW_DIR)/11_eco.odb $(ECO_FLOW_DIR)/start.odb
-	start=$$(date +%s); FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco $(call layout,eco/functional_eco.tcl) \
-	  2>&1 | tee $(ECO_FLOW_DIR)/logs/eco.log > /dev/null; \
-	  echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW_DIR)/logs/eco.log
-	grep -E "^(ECO|stage)" $(ECO_FLOW_DIR)/logs/eco.log
+	touch $(ECO_FLOW_DIR)/reports/released_nets.txt
+	start=$$(date +%s); export FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco; \
+	run() { log=$(ECO_FLOW_DIR)/logs/$$1.log; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; \
+	run eco_edit $(call layout,eco/functional_eco.tcl); \
+	round=0; \
+	while :; do \
+	  ROUTE_IN=$(ECO_FLOW_DIR)/patched_$$round.def ROUTE_OUT=$(ECO_FLOW_DIR)/routed_$$round.def \
+	    run eco_route_$$round $(call layout,eco/route_held.tcl); \
+	  run eco_splice_$$round python3 eco/splice_def.py $(ECO_FLOW_DIR)/patched_$$round.def $(ECO_FLOW_DIR)/routed_$$round.def \
+	    $(ECO_FLOW_DIR)/reports/released_nets.txt $(ECO_FLOW_DIR)/spliced_$$round.def $(ECO_FLOW_DIR)/reports/routed_$$round.txt; \
+	  ROUND=$$round ROUND_IN=$(ECO_FLOW_DIR)/spliced_$$round.def run eco_round_$$round $(call layout,eco/round.tcl); \
+	  test ! -f $(ECO_FLOW_DIR)/final.def || break; \
+	  round=$$((round + 1)); \
+	done; \
+	run eco_read_back $(call layout,eco/read_back.tcl); \
+	echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/logs/eco.log
+	grep -hE "^(ECO|stage|spliced)" $(ECO_FLOW_DIR)/logs/eco_edit.log $(ECO_FLOW_DIR)/logs/eco_route_*.log \
+	  $(ECO_FLOW_DIR)/logs/eco_splice_*.log $(ECO_FLOW_DIR)/logs/eco_round_*.log $(ECO_FLOW_DIR)/logs/eco_read_back.log \
+	  | tee -a $(ECO_FLOW_DIR)/logs/eco.log
 
 eco-gds: $(ECO_FLOW_DIR)/final.gds
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco.odb flow/merge_gds.py

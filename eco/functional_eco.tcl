@@ -2,16 +2,9 @@ set previous start
 set clock_tree_built 1
 source flow/load.tcl
 source $::env(ECO_DIR)/patch/patch.tcl
+source eco/repair.tcl
 
 set db [ord::get_db]
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract {name} {
-    foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::env(FLOW_DIR)/${name}_$corner.spef
-        foreach mode {func shift} { read_spef -corner ${mode}_$corner $::env(FLOW_DIR)/${name}_$corner.spef }
-    }
-}
 
 # timing of the start
 extract start
@@ -22,40 +15,43 @@ foreach corner {slow fast} check {max min} {
         -fields {slew cap} -digits 3 > $::env(FLOW_DIR)/reports/paths_start_$corner.rpt
 }
 
-# Nets of the start's paths that have little setup slack to spare are routed first and give way
-# last, so that the router does not move their wires to make room for the patch.
+# nets of the start's 200 worst setup and hold paths in each scene, which the routing session
+# never releases to make room for a changed net
 set protected {}
-foreach scene {func_slow shift_slow} {
-    foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.8] {
-        foreach point [get_property $path points] {
-            set net [get_nets -quiet -of_objects [get_property $point pin]]
-            if {$net ne ""} { dict set protected [get_full_name $net] 1 }
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach check {max min} {
+        foreach path [find_timing_paths -path_delay $check -scene $scene -group_path_count 200 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set net [get_nets -quiet -of_objects [get_property $point pin]]
+                if {$net ne ""} { dict set protected [get_full_name $net] 1 }
+            }
         }
     }
 }
-set protected [dict keys $protected]
-puts "ECO: [llength $protected] nets of start paths within 0.8 ns of failing are routed first"
+set channel [open $::env(FLOW_DIR)/reports/protected_nets.txt w]
+puts $channel [join [lsort [dict keys $protected]] \n]
+close $channel
+puts "ECO: [dict size $protected] nets on the start's 200 worst setup and hold paths of each scene"
 
+# the start's cells and each net's pins
 set start_cells {}
-set start_plain {}
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    dict set start_plain [string map {\\ {}} [$inst getName]] 1
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+proc pin_set {net} {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+set start_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set start_pins [$net getName] [pin_set $net] }
+}
+set rerouted {}
 
 remove_fillers
 source flow/routing_layers.tcl
 global_route -start_incremental
-
-# nets whose pins change, and nets that the patch creates
-set touched {}
-set rerouted {}
-proc touch {net} {
-    if {$net ne "NULL"} {
-        dict set ::touched [$net getName] 1
-        dict set ::rerouted [$net getName] 1
-    }
-}
 
 # sources: register, clock gate and macro outputs, or input ports, which the patch reads
 # An input port is read after its port buffer, as the rest of the block reads it.
@@ -94,7 +90,7 @@ foreach {name key} $patch_sources {
     set net [source_net $key]
     dict set nets $name $net
     dict set source_nets [$net getName] $net
-    touch $net
+    touch $net read
 }
 set loaded {}
 dict for {name net} $source_nets {
@@ -119,7 +115,7 @@ foreach cell $patch_cells {
     foreach {pin net_name} $connections {
         set net [patch_net $net_name]
         [$inst findITerm $pin] connect $net
-        touch $net
+        touch $net created
     }
 }
 
@@ -136,7 +132,7 @@ foreach {point net_name} $patch_endpoints {
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect [patch_net $net_name]
-    touch $old
+    touch $old endpoint
     lappend swept_nets $old
 }
 
@@ -158,7 +154,7 @@ while {[llength $swept_nets]} {
         foreach iterm [$driver getITerms] {
             set input [$iterm getNet]
             if {[$iterm isInputSignal] && $input ne "NULL"} {
-                touch $input
+                touch $input swept
                 lappend swept_nets $input
             }
         }
@@ -168,19 +164,11 @@ while {[llength $swept_nets]} {
         odb::dbInst_destroy $driver
     }
     dict unset touched [$net getName]
+    dict unset rerouted [$net getName]
     odb::dbNet_destroy $net
 }
 puts "ECO: [llength $patch_insts] cells added, [llength $removed_cells] cells swept"
 
-# the swept cells, as the frozen placement check's exceptions
-set channel [open $::env(FLOW_DIR)/reports/swept.toml w]
-puts $channel "# written by the ECO stage (eco/functional_eco.tcl): the start cells that the patch left dead"
-puts $channel "\[frozen\]"
-puts $channel "reason = \"the ECO sweeps the start cells that only the replaced logic of the counters and the access error read\""
-puts $channel "except = \["
-foreach name [lsort $removed_cells] { puts $channel "  \"[string map {\\ {}} $name]\"," }
-puts $channel "\]"
-close $channel
 
 # A start net that the patch reads feeds the patch through a buffer of its own beside the
 # driver, so that the start's paths on that net see one short branch and not the patch's wires.
@@ -213,9 +201,88 @@ dict for {name net} $source_nets {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set isolation_insts $buffer 1
-    touch $branch
+    touch $branch created
 }
 puts "ECO: $isolated start nets feed the patch through a buffer"
+
+
+# spare cells
+# Groups sit on a regular grid of 9 by 3 points over the standard-cell area, the core below the
+# upper macro rows, less the points in the link queue macros' channel keep-out, which leaves 24.
+# The tie cell holds every spare input low and the flop's reset inactive.
+set spare_kinds {
+    inv0 sky130_fd_sc_hd__inv_1 inv1 sky130_fd_sc_hd__inv_1
+    nand0 sky130_fd_sc_hd__nand2_1 nand1 sky130_fd_sc_hd__nand2_1
+    nor0 sky130_fd_sc_hd__nor2_1 nor1 sky130_fd_sc_hd__nor2_1
+    aoi sky130_fd_sc_hd__a21oi_1 oai sky130_fd_sc_hd__o21ai_0
+    mux sky130_fd_sc_hd__mux2_1 flop sky130_fd_sc_hd__sdfrtp_1
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cell_top [$core yMax]
+foreach keepout $keepouts {
+    if {[lindex $keepout 2] - [lindex $keepout 0] > ([$core xMax] - [$core xMin]) / 2} {
+        set cell_top [expr {min($cell_top, [lindex $keepout 1])}]
+    }
+}
+set spare_x [expr {([$core xMax] - [$core xMin]) / 9.0}]
+set spare_y [expr {($cell_top - [$core yMin]) / 3.0}]
+puts [format "ECO: spare grid pitch %.1f um by %.1f um" [expr {$spare_x / $dbu}] [expr {$spare_y / $dbu}]]
+set group 0
+set spare_insts {}
+for {set row 0} {$row < 3} {incr row} {
+    for {set column 0} {$column < 9} {incr column} {
+        set x [expr {round([$core xMin] + ($column + 0.5) * $spare_x)}]
+        set y [expr {round([$core yMin] + ($row + 0.5) * $spare_y)}]
+        set inside 0
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+        }
+        if {$inside} continue
+        set prefix [format "spare_%02d" $group]
+        set low [odb::dbNet_create $block ${prefix}_lo]
+        set high [odb::dbNet_create $block ${prefix}_hi]
+        set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${prefix}_tie]
+        [$tie findITerm LO] connect $low
+        [$tie findITerm HI] connect $high
+        set members [list $tie]
+        foreach {kind master} $spare_kinds {
+            set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm connect [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
+            }
+            lappend members $inst
+        }
+        foreach inst [lreverse $members] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend spare_insts $inst
+        }
+        touch $low created
+        touch $high created
+        incr group
+    }
+}
+puts "ECO: $group spare groups of [expr {[llength $spare_kinds] / 2}] cells and a tie cell"
+
+# A start net whose pins are unchanged keeps its wires.
+set kept 0
+dict for {name kind} $rerouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [dict exists $start_pins $name] && [dict get $start_pins $name] eq [pin_set $net]} {
+        dict unset rerouted $name
+        dict unset touched $name
+        incr kept
+    }
+}
+puts "ECO: $kept start nets that the patch touched keep their pins and wires"
 
 # places
 # Each new cell starts at the mean of the centers of the nets that it connects, each center taken
@@ -275,25 +342,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The configuration read mux sits among the counters, and its paths lost up to 0.6 ns where the
-# router moved its wires to make room for the patch. Bins that hold its cells take no patch cell.
-set reserved {}
-set read_paths [find_timing_paths -path_delay max -scene func_slow -to [get_pins u_config.access_read_data*/D] \
-    -group_path_count 64 -endpoint_path_count 1 -slack_max 0.8]
-foreach path $read_paths {
-    foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} continue
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        dict set reserved "[expr {($x - $core_x) / $bin}] [expr {($y - $core_y) / $bin}]" 1
-    }
-}
-puts "ECO: [dict size $reserved] bins hold the read mux's cells of [llength $read_paths] paths"
 proc room {column row} {
     set key "$column $row"
-    if {[dict exists $::reserved $key]} { return -1 }
     set taken [expr {[dict exists $::used $key] ? [dict get $::used $key] : 0}]
     set patch [expr {[dict exists $::patch_used $key] ? [dict get $::patch_used $key] : 0}]
     return [expr {($::bin * $::bin - $taken) / 4.0 - $patch}]
@@ -331,234 +381,56 @@ foreach inst $patch_insts {
 }
 puts "ECO: $moved of [llength $patch_insts] new cells spread to other bins, [dict size $patch_used] bins used"
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $patch_insts $inst] < 0 && ![dict exists $isolation_insts $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# start cells that a step moved
-# Setup repair in this tool moves a few cells even when they are held, so any start cell that a
-# step moved is put back, and the legalizer then clears the patch's cells away from it.
-proc moved_start {step} {
-    set moved {}
-    foreach inst $::locked {
-        set name [$inst getName]
-        set place [lindex [dict get $::start_cells $name] 1]
-        if {$place ne [$inst getLocation]} {
-            lappend moved $name
-            $inst setLocation {*}$place
-        }
-    }
-    puts "ECO: after $step, [llength $moved] start cells moved and put back [lrange $moved 0 9]"
-}
-
-proc legalize {} {
-    foreach inst $::locked { $inst setPlacementStatus LOCKED }
-    detailed_placement
-    foreach inst $::locked { $inst setPlacementStatus PLACED }
-    moved_start "legalization"
-}
-
-# the patch: every cell that the start lacks, with its master and place
-proc patch_state {} {
-    set state {}
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::start_cells [$inst getName]]} {
-            dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        }
-    }
-    return $state
-}
-
-# nets of new, resized or moved patch cells get new routes
-proc touch_changed {before} {
-    dict for {name state} [patch_state] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-        foreach iterm [[$::block findInst $name] getITerms] { touch [$iterm getNet] }
-    }
-}
-proc reroute {} {
-    dict for {name value} $::touched {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: [dict size $::touched] nets routed again"
-    set ::touched {}
-    global_route -end_incremental
-}
-
-# Repairs size and buffer only the patch's cells, and may buffer the nets that the ECO or the
-# router routed again: every start cell is held in size and place, and every other net is held.
-# The router moves neighbouring wires to make room, and that alone took the configuration read
-# paths to -0.09 ns and a scan enable net over its slew limit at sign-off.
-set router_moved {}
-proc wire_lengths {} {
-    set lengths {}
-    foreach net [$::block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { dict set lengths [$net getName] [$wire getLength] }
-    }
-    return $lengths
-}
-proc note_router_moves {before} {
-    set moved 0
-    dict for {name length} [wire_lengths] {
-        if {[dict exists $before $name] && [dict get $before $name] != $length && ![dict exists $::rerouted $name]} {
-            dict set ::router_moved $name 1
-            incr moved
-        }
-    }
-    puts "ECO: the router moved the wires of $moved more nets"
-}
-
-proc repair_patch {setup_margin} {
-    set free [dict merge $::rerouted $::router_moved]
-    dict for {name state} [patch_state] {
-        foreach iterm [[$::block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} { dict set free [$net getName] 1 }
-        }
-    }
-    foreach inst $::locked { $inst setDoNotTouch 1 }
-    foreach net [$::block getNets] {
-        if {![dict exists $free [$net getName]] && ![$net isSpecial]} { $net setDoNotTouch 1 }
-    }
-    set before [patch_state]
-    foreach inst $::locked { $inst setPlacementStatus LOCKED }
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_scan_enable
-    moved_start "repair_design"
-    repair_timing -setup -setup_margin $setup_margin
-    moved_start "setup repair"
-    repair_timing -hold -hold_margin 0.05
-    moved_start "hold repair"
-    foreach inst $::locked {
-        $inst setDoNotTouch 0
-        $inst setPlacementStatus PLACED
-    }
-    foreach net [$::block getNets] { $net setDoNotTouch 0 }
-    legalize
-    touch_changed $before
-}
-
-proc route_patch {} {
-    set lengths [wire_lengths]
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -first_nets $::protected \
-        -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
-
-    # Rerouted long nets can break the antenna rule again, so diodes and routes are repeated
-    # until both are clean, three rounds at most.
-    for {set round 1} {$round <= 3} {incr round} {
-        set violations [detailed_route_num_drvs]
-        set antennas [check_antennas -report_file $::env(FLOW_DIR)/reports/eco_antenna.rpt]
-        puts "ECO: round $round, $violations routing violations, $antennas antenna violations"
-        if {$violations == 0 && $antennas == 0} break
-        if {$antennas > 0} {
-            global_route -start_incremental
-            set before [patch_state]
-            repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-            legalize
-            touch_changed $before
-            reroute
-        }
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -first_nets $::protected \
-            -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
-    }
-    note_router_moves $lengths
-}
 
 # global routes of the patch, then repairs on them
 legalize
 global_connect
-foreach inst $patch_insts {
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-}
-reroute
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage "patched, global routes"
 global_route -start_incremental
 repair_patch 0.2
-reroute
+destroy_touched
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage "patched and repaired, global routes"
-route_patch
+report_checks -path_delay max -scene func_slow -group_path_count 5 -endpoint_path_count 1 -fields {cap} -digits 3 \
+    > $::env(FLOW_DIR)/reports/paths_repaired.rpt
 
-# repairs on extracted parasitics, while any slack is short of its margin
-foreach round {1 2 3} {
-    extract eco
-    report_scenes
-    report_stage "patched, routed, extracted"
-    set short 0
-    foreach scene {func_slow shift_slow} {
-        if {[worst_slack -max -scene $scene] < 0.0} { set short 1 }
-    }
-    set misses 0
-    foreach mode {func shift} {
-        set_mode $mode
-        incr misses [sta::max_slew_violation_count]
-        incr misses [sta::max_capacitance_violation_count]
-    }
-    set_mode func
-    puts "ECO: $misses slew and capacitance misses"
-    if {$misses > 0} { set short 1 }
-    foreach scene {func_fast shift_fast} {
-        if {[worst_slack -min -scene $scene] < 0.05} { set short 1 }
-    }
-    if {!$short} break
-    global_route -start_incremental
-    repair_patch 0.0
-    reroute
-    route_patch
+# the database as the routing session takes it, with every changed net unrouted
+destroy_touched
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { error "changed net $name still has wires" }
 }
+set channel [open $::env(FLOW_DIR)/reports/start_cells.tcl w]
+puts $channel "set start_cells [list $start_cells]"
+close $channel
+set count [write_lists]
 
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
+# the swept cells and the spare flops, as exceptions of the frozen check
+set channel [open $::env(FLOW_DIR)/reports/swept.toml w]
+puts $channel "# written by the ECO stage (eco/functional_eco.tcl): the start cells that the patch left dead, and the spare flops"
+puts $channel "\[frozen\]"
+puts $channel "reason = \"the ECO sweeps the start cells that only the replaced logic of the counters and the access error read, and adds spare flops, which sit off the clock tree with their clock tied low\""
+puts $channel "except = \["
+foreach name [lsort $removed_cells] { puts $channel "  \"[string map {\\ {}} $name]\"," }
+foreach inst $spare_insts {
+    if {[[$inst getMaster] isSequential]} { puts $channel "  \"[$inst getName]\"," }
+}
+puts $channel "\]"
+close $channel
 
-extract eco
-report_scenes
-report_stage "patched, extracted"
-foreach corner {slow fast} check {max min} {
-    report_checks -path_delay $check -scene func_$corner -group_path_count 20 -endpoint_path_count 1 \
-        -fields {slew cap} -digits 3 > $::env(FLOW_DIR)/reports/paths_eco_$corner.rpt
-}
-set patch 0
-dict for {name state} [patch_state] {
-    if {![string match *__fill_* [lindex $state 0]]} { incr patch }
-}
-puts "ECO: $patch cells in the patch, [llength $removed_cells] start cells swept"
-
-# the patch's cells and the swept ones, for the record and the picture
-set dbu [$block getDbUnitsPerMicron]
-set channel [open $::env(FLOW_DIR)/reports/patch_cells.txt w]
-dict for {name state} [patch_state] {
-    if {[string match *__fill_* [lindex $state 0]]} continue
-    set box [[$block findInst $name] getBBox]
-    puts $channel [format "added %s %s %.3f %.3f %.3f %.3f" $name [lindex $state 0] \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
+# the swept cells' places and the start cells that the patch reads, for the record
+set channel [open $::env(FLOW_DIR)/reports/removed_cells.txt w]
 foreach entry $removed_boxes {
     lassign $entry name master x0 y0 x1 y1
     puts $channel [format "removed %s %s %.3f %.3f %.3f %.3f" $name $master \
         [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 close $channel
-set channel [open $::env(FLOW_DIR)/reports/rerouted_nets.txt w]
-dict for {name value} [dict merge $rerouted $router_moved] {
-    if {[$block findNet $name] ne "NULL" && ![string match eco_* $name]} { puts $channel $name }
-}
-close $channel
 set channel [open $::env(FLOW_DIR)/reports/loaded_cells.txt w]
 puts $channel [join [dict keys $loaded] \n]
 close $channel
-
-# The hand-off steps read the final database under the flow's name for it.
-write_db $::env(FLOW_DIR)/eco.odb
-write_db $::env(FLOW_DIR)/11_eco.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog $::env(FLOW_DIR)/final.v
+puts "ECO: $count of [dict size $rerouted] changed nets to route, [llength $removed_cells] start cells swept"
+write_def $::env(FLOW_DIR)/patched_0.def
