@@ -72,7 +72,8 @@ its early and late arrival, which takes out the 5% derates. It is the same
 in both modes. The link registers are the registers that the buffer
 manager's inputs (``enq_*``, ``rel_*``, ``deq_*``) reach and those that drive
 its outputs. ``make handoff`` prints these figures and writes them to
-``htb_clock_latency.rpt``.
+``htb_clock_latency.rpt``, and the delay of each sink to
+``htb_clock_arrivals.tsv``.
 
 .. list-table::
    :header-rows: 1
@@ -762,6 +763,11 @@ met5 open, but for the supply pins.
    * - clock report
      - insertion delay of each clock at each corner and mode
      - ``htb_clock_latency.rpt``
+   * - clock arrivals
+     - delay of each sink at each corner and mode, one line a sink with
+       its clock, its kind (``register``, ``link`` for a link register or
+       ``macro`` for a macro clock pin) and the delay in ns
+     - ``htb_clock_arrivals.tsv``
    * - list
      - the files above
      - ``done``

@@ -159,6 +159,17 @@ set latency [open $report a]
 if {$new} {
     puts $latency [format "%-6s %-13s %-5s %-10s %6s %7s %7s %7s" mode corner clock sinks count min mean max]
 }
+
+# arrival at each sink
+# A link register is written as a link and counts among the registers too. Each macro has two
+# clock pins, so macro sinks are named by pin.
+set arrivals_file $out/htb_clock_arrivals.tsv
+set new [expr {![file exists $arrivals_file]}]
+set arrivals [open $arrivals_file a]
+if {$new} {
+    puts $arrivals [join {mode corner clock sink kind arrival_ns} \t]
+}
+
 foreach clock {clk hclk} {
     set entry [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]
     if {![llength $entry]} { error "$clock drives no pin" }
@@ -170,18 +181,25 @@ foreach clock {clk hclk} {
     set links {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set instance [$pin instance]
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 - $start}]
         if {[get_property $instance is_memory]} {
-            lappend macros $pin
+            lappend macros $arrival
+            set sink [get_full_name $pin]
+            set kind macro
         } else {
-            lappend registers $pin
-            if {[dict exists $link_registers [get_full_name $instance]]} { lappend links $pin }
+            lappend registers $arrival
+            set sink [get_full_name $instance]
+            set kind register
+            if {[dict exists $link_registers $sink]} {
+                lappend links $arrival
+                set kind link
+            }
         }
+        puts $arrivals [join [list $mode $library $clock $sink $kind [format %.5f $arrival]] \t]
     }
     set kinds [expr {$clock eq "clk" ? {registers macros links} : {registers macros}}]
     foreach sinks $kinds {
-        set times [lmap pin [set $sinks] {
-            expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 - $start}
-        }]
+        set times [set $sinks]
         set row [format "%-6s %-13s %-5s %-10s %6d" $mode $library $clock $sinks [llength $times]]
         if {[llength $times]} {
             append row [format " %7.3f %7.3f %7.3f" [tcl::mathfunc::min {*}$times] \
@@ -194,6 +212,7 @@ foreach clock {clk hclk} {
     }
 }
 close $latency
+close $arrivals
 
 # layout views, once
 if {$mode eq "func" && $corner eq "slow"} {
