@@ -366,7 +366,7 @@ eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py eco/rerout
 	  $(ECO_FLOW_DIR)/reports/patch_cells.txt $(ECO_FLOW_DIR)/reports/loaded_cells.txt $(ECO_PATHS_DIR)/rerouted.txt \
 	  $(ECO_PATHS_DIR)/compare.rpt
 
-# the ECO's abstract and clock latency against Release 1.1's
+# the ECO's abstract and the clock arrival at each register against Release 1.1's
 eco-views: $(HANDOFF_DIR)/done $(RELEASE_HANDOFF_DIR)/done eco/compare_views.py
 	python3 eco/compare_views.py $(RELEASE_HANDOFF_DIR) $(HANDOFF_DIR) | tee $(ECO_DIR)/views.rpt
 

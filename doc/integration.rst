@@ -722,9 +722,13 @@ Hand-off views
 final database (Release 1.2) and the parasitics of the sign-off run of the
 same layout, which ``make signoff`` makes first. ``make release-handoff``
 writes Release 1.1's views into ``build/handoff-1.1`` the same way, and
-``make eco-views`` compares the two abstracts and clock reports. Each timing view is written in a session of its
-own, with the libraries of one corner and the constraints of one mode, so
-that the fast views keep their own clock-to-output. The constraints are read
+``make eco-views`` compares the two abstracts and the clock delay of each
+register. It matches the registers of both layouts by name in ``func`` at
+both corners, and fails if the mean delay of the common link registers, or of
+the common registers of either clock, moves by more than 5 ps, or if one
+such register moves by more than 10 ps. Each timing view is written in a
+session of its own, with the libraries of one corner and the constraints of
+one mode, so that the fast views keep their own clock-to-output. The constraints are read
 without their driving cells, which the level above supplies, and their
 derates are then put into the delay arcs as described under Timing at the
 ports. The abstract obstructs met1 to met4 over the whole block and leaves
