@@ -370,6 +370,36 @@ eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py eco/rerout
 eco-views: $(HANDOFF_DIR)/done $(RELEASE_HANDOFF_DIR)/done eco/compare_views.py
 	python3 eco/compare_views.py $(RELEASE_HANDOFF_DIR) $(HANDOFF_DIR) | tee $(ECO_DIR)/views.rpt
 
+# the same comparison of the ECO's views with copies of themselves
+# The unchanged copy must pass. The comparison must fail on a copy with one link register 12 ps
+# late, one left out of the arrival file, one arrival that cannot be read, and no arrival file.
+VIEWS_BAD_DIR = $(ECO_DIR)/views-bad
+.PHONY: eco-views-bad
+eco-views-bad: $(HANDOFF_DIR)/done eco/compare_views.py
+	rm -rf $(VIEWS_BAD_DIR)
+	for name in same late missing unread absent; do \
+	  mkdir -p $(VIEWS_BAD_DIR)/$$name; \
+	  cp $(HANDOFF_DIR)/htb.lef $(HANDOFF_DIR)/htb_clock_latency.rpt $(VIEWS_BAD_DIR)/$$name/; \
+	done
+	cp $(HANDOFF_DIR)/htb_clock_arrivals.tsv $(VIEWS_BAD_DIR)/same/
+	awk -F'\t' -v OFS='\t' '!done && $$1 == "func" && $$2 == "ss_100C_1v60" && $$5 == "link" { $$6 = sprintf("%.5f", $$6 + 0.012); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/htb_clock_arrivals.tsv > $(VIEWS_BAD_DIR)/late/htb_clock_arrivals.tsv
+	awk -F'\t' '!done && $$1 == "func" && $$2 == "ss_100C_1v60" && $$5 == "link" { done = 1; next } { print }' \
+	  $(HANDOFF_DIR)/htb_clock_arrivals.tsv > $(VIEWS_BAD_DIR)/missing/htb_clock_arrivals.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$6 = "-" } { print }' \
+	  $(HANDOFF_DIR)/htb_clock_arrivals.tsv > $(VIEWS_BAD_DIR)/unread/htb_clock_arrivals.tsv
+	python3 eco/compare_views.py $(HANDOFF_DIR) $(VIEWS_BAD_DIR)/same > $(VIEWS_BAD_DIR)/same.log \
+	  || { cat $(VIEWS_BAD_DIR)/same.log; echo "eco-views-bad: the unchanged copy failed"; exit 1; }
+	for case in "late:worst +12.0 ps  FAIL 1 over 10 ps" "missing:arrivals.tsv has [0-9]* links in func ss_100C_1v60 clk" \
+	    "unread:cannot read" "absent:cannot open"; do \
+	  name=$${case%%:*}; log=$(VIEWS_BAD_DIR)/$$name.log; \
+	  if python3 eco/compare_views.py $(HANDOFF_DIR) $(VIEWS_BAD_DIR)/$$name > $$log; then \
+	    cat $$log; echo "eco-views-bad: the $$name copy passed"; exit 1; \
+	  fi; \
+	  grep -m1 -- "$${case#*:}" $$log || { cat $$log; echo "eco-views-bad: the $$name copy failed otherwise"; exit 1; }; \
+	done
+	@echo "eco-views-bad: the comparison failed as it must on every bad copy"
+
 # the project's own checks on the patched layout: scan shift through every chain, reset from an
 # unknown state on the copy's RTL and on the patched netlist, and equivalence with the copy's RTL
 .PHONY: eco-checks

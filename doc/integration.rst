@@ -810,6 +810,10 @@ ss_100C_1v60 whose delay arcs lacked the derates, on 252 port slacks up to
 ``report.json``. The check of the views against the port budgets was also
 seen to fail before, on a view that lacked the setup arc of ``pause[3]`` and
 on a deleted view. CI repeats the comparison on a view without derates.
+``make eco-views-bad`` compares the ECO's views with copies of themselves.
+The comparison must pass on the unchanged copy and fail on a copy with one
+link register 12 ps late, one left out of ``htb_clock_arrivals.tsv``, one
+arrival that cannot be read, and one without that file. CI runs it.
 
 The views are built from the block's own checkout with the installed tools,
 and the tools that run each step are listed in the document Tools, kept
