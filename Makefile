@@ -346,6 +346,18 @@ $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.gds eco/picture.py
 	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(ECO_FLOW_DIR)/reports/patch_cells.txt -rd out=$@ -rd width=900 \
 	  2>&1 | tee $(ECO_FLOW_DIR)/logs/picture.log | tail -1
 
+# the routes of Release 1.1's nets after the ECO against the stage's lists of changed and
+# released nets, which ECO_REPORTS may take from another folder
+ECO_ROUTES_DIR = $(ECO_DIR)/routes
+ECO_REPORTS ?= $(ECO_FLOW_DIR)/reports
+ROUTE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+compare_routes = $(PIN) python3 eco/compare_routes.py $(FLOW_DIR)/final.def $(1) $(ECO_REPORTS) \
+  $(ECO_SIGNOFF_OUT)/report.json $(2) $(ROUTE_LEFS)
+
+.PHONY: eco-routes
+eco-routes: $(ECO_FLOW_DIR)/eco.odb eco/compare_routes.py eco/def_nets.py
+	$(call compare_routes,$(ECO_FLOW_DIR)/final.def,$(ECO_ROUTES_DIR))
+
 # the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics
 ECO_PATHS_DIR = $(ECO_DIR)/paths
 .PHONY: eco-paths eco-views
