@@ -354,9 +354,28 @@ ROUTE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(KIT_DIR)/lef/sky13
 compare_routes = $(PIN) python3 eco/compare_routes.py $(FLOW_DIR)/final.def $(1) $(ECO_REPORTS) \
   $(ECO_SIGNOFF_OUT)/report.json $(2) $(ROUTE_LEFS)
 
-.PHONY: eco-routes
+.PHONY: eco-routes eco-routes-bad
 eco-routes: $(ECO_FLOW_DIR)/eco.odb eco/compare_routes.py eco/def_nets.py
 	$(call compare_routes,$(ECO_FLOW_DIR)/final.def,$(ECO_ROUTES_DIR))
+
+# the comparison must fail, and with exit 1, on a copy with a held net's wire moved and on one
+# with a held net moved into SPECIALNETS
+ECO_ROUTES_BAD = $(ECO_DIR)/routes-bad
+define routes_must_fail
+@status=0; $(call compare_routes,$(ECO_ROUTES_BAD)/$(1).def,$(ECO_ROUTES_BAD)/$(1)) > $(ECO_ROUTES_BAD)/$(1).log 2>&1 \
+  || status=$$?; \
+  if [ $$status != 1 ]; then tail -3 $(ECO_ROUTES_BAD)/$(1).log; echo "eco-routes-bad: $(1).def gave exit $$status"; exit 1; fi; \
+  grep -m1 "$(2)" $(ECO_ROUTES_BAD)/$(1).log \
+  || { tail -3 $(ECO_ROUTES_BAD)/$(1).log; echo "eco-routes-bad: $(1).def failed without '$(2)'"; exit 1; }
+endef
+
+eco-routes-bad: eco-routes eco/bad_routes.py
+	rm -rf $(ECO_ROUTES_BAD) && mkdir -p $(ECO_ROUTES_BAD)
+	$(PIN) python3 eco/bad_routes.py $(ECO_FLOW_DIR)/final.def $(ECO_ROUTES_DIR) $(ECO_ROUTES_BAD)
+	$(call routes_must_fail,moved_wire,routed differently and not listed)
+	$(call routes_must_fail,special,SPECIALNETS changed)
+	rm -f $(ECO_ROUTES_BAD)/*.def
+	@echo "eco-routes-bad: the comparison failed on both copies, as it must"
 
 # the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics
 ECO_PATHS_DIR = $(ECO_DIR)/paths
