@@ -377,10 +377,11 @@ eco-routes-bad: eco-routes eco/bad_routes.py
 	rm -f $(ECO_ROUTES_BAD)/*.def
 	@echo "eco-routes-bad: the comparison failed on both copies, as it must"
 
-# the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics
+# the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics, with
+# the cause of each move
 ECO_PATHS_DIR = $(ECO_DIR)/paths
 .PHONY: eco-paths eco-views
-eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py eco/rerouted_nets.py
+eco-paths: eco-routes $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py
 	mkdir -p $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after
 	for side in before:$(FLOW_DIR):$(RELEASE_SIGNOFF_OUT) after:$(ECO_FLOW_DIR):$(ECO_SIGNOFF_OUT); do \
 	  IFS=: read -r name flow out <<< "$$side"; \
@@ -392,10 +393,9 @@ eco-paths: $(ECO_FLOW_DIR)/eco.odb eco/paths.tcl eco/compare_paths.py eco/rerout
 	      || { tail -3 $(ECO_PATHS_DIR)/$$name/$${corner%%:*}.log; exit 1; }; \
 	  done; \
 	done
-	python3 eco/rerouted_nets.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def $(ECO_PATHS_DIR)/rerouted.txt
-	python3 eco/compare_paths.py $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after \
-	  $(ECO_FLOW_DIR)/reports/patch_cells.txt $(ECO_FLOW_DIR)/reports/loaded_cells.txt $(ECO_PATHS_DIR)/rerouted.txt \
-	  $(ECO_PATHS_DIR)/compare.rpt
+	$(PIN) python3 eco/compare_paths.py $(ECO_PATHS_DIR)/before $(ECO_PATHS_DIR)/after \
+	  $(ECO_FLOW_DIR)/reports/patch_cells.txt $(ECO_FLOW_DIR)/reports/loaded_cells.txt $(ECO_ROUTES_DIR) \
+	  $(ECO_FLOW_DIR)/final.def $(ECO_PATHS_DIR)/compare.rpt
 
 # the ECO's abstract and the clock arrival at each register against Release 1.1's
 eco-views: $(HANDOFF_DIR)/done $(RELEASE_HANDOFF_DIR)/done eco/compare_views.py
