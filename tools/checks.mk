@@ -18,8 +18,8 @@ check-netlist:
 	rm -rf $(NETLIST_DIR) && mkdir -p $(NETLIST_DIR)
 	@echo "netlist of $(CHECK_ODB)"
 	CHECK_DIR=$(NETLIST_DIR) CHECK_ODB=$(CHECK_ODB) $(call layout,scripts/layout_netlist.tcl) > $(NETLIST_DIR)/netlist.log 2>&1 \
-	  || { grep -E "^(chain|scan flops|Error)" $(NETLIST_DIR)/netlist.log; false; }
-	grep -E "^(chain|scan flops)" $(NETLIST_DIR)/netlist.log
+	  || { grep -E "^(chain|scan flops|spare flop|Error)" $(NETLIST_DIR)/netlist.log; false; }
+	grep -E "^(chain|scan flops|spare flop)" $(NETLIST_DIR)/netlist.log
 
 # scan shift through every chain
 # The kit's models delay only flops and latches, by UNIT_DELAY. One unit keeps each flop from
