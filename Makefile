@@ -433,11 +433,46 @@ eco-views-bad: $(HANDOFF_DIR)/done eco/compare_views.py
 
 # the project's own checks on the patched layout: scan shift through every chain, reset from an
 # unknown state on the copy's RTL and on the patched netlist, and equivalence with the copy's RTL
+# $(1) targets, $(2) database, $(3) checks folder
+define eco_own_checks
+$(MAKE) --no-print-directory $(1) \
+  CHECK_ODB=$(2) CHECK_DIR=$(3) RTL="$(ECO_RTL)" \
+  XPROP_NETLIST=$(3)/netlist/htb.v SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAMP=$(ECO_SYNTH_DIR)/rtl.sum
+endef
+
 .PHONY: eco-checks
 eco-checks: $(ECO_FLOW_DIR)/eco.odb
-	$(MAKE) --no-print-directory scan-shift reset-x-rtl reset-x-netlist equivalence \
-	  CHECK_ODB=$(ECO_FLOW_DIR)/eco.odb CHECK_DIR=$(ECO_DIR)/checks RTL="$(ECO_RTL)" \
-	  XPROP_NETLIST=$(ECO_DIR)/checks/netlist/htb.v SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAMP=$(ECO_SYNTH_DIR)/rtl.sum
+	$(call eco_own_checks,scan-shift reset-x-rtl reset-x-netlist equivalence,$(ECO_FLOW_DIR)/eco.odb,$(ECO_DIR)/checks)
+
+# the ECO's layout with 24 groups of spare cells, for the checks of a netlist with spares
+# A layout that holds its own spares is written again unchanged.
+SPARE_DIR = $(ECO_DIR)/spares
+define add_spares
+mkdir -p $(@D)
+IN_ODB=$< OUT_ODB=$@ STITCH=$(1) $(call layout,tests/spares/add_spares.tcl) > $(@:.odb=.log) 2>&1 \
+  || { tail -3 $(@:.odb=.log); exit 1; }
+grep -E "^(spare groups|stitched)" $(@:.odb=.log)
+endef
+
+$(SPARE_DIR)/spares.odb: $(ECO_FLOW_DIR)/eco.odb tests/spares/add_spares.tcl
+	$(call add_spares,0)
+
+$(SPARE_DIR)/chain_bad.odb: $(ECO_FLOW_DIR)/eco.odb tests/spares/add_spares.tcl
+	$(call add_spares,1)
+
+.PHONY: eco-spare-checks eco-chain-bad
+eco-spare-checks: $(SPARE_DIR)/spares.odb
+	$(call eco_own_checks,scan-shift reset-x-netlist equivalence,$<,$(SPARE_DIR)/checks)
+
+# the chain trace must fail on a layout with one spare flop stitched into a chain, both on the
+# chain and on the flop's scan input
+eco-chain-bad: $(SPARE_DIR)/chain_bad.odb
+	if $(MAKE) --no-print-directory check-netlist CHECK_ODB=$< CHECK_DIR=$(SPARE_DIR)/chain_bad \
+	  > $(SPARE_DIR)/chain_bad_check.log 2>&1; then echo "the chain trace passed a spare flop on a chain"; exit 1; fi
+	grep -E "passes through spare flop|^spare flop" $(SPARE_DIR)/chain_bad_check.log || { tail -5 $(SPARE_DIR)/chain_bad_check.log; exit 1; }
+	grep -q "passes through spare flop" $(SPARE_DIR)/chain_bad_check.log
+	grep -q "^spare flop .*: SCD on" $(SPARE_DIR)/chain_bad_check.log
+	@echo "the chain trace failed on a spare flop in a chain, as it must"
 
 versions:
 	$(TOOL_VERSIONS)
