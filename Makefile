@@ -223,14 +223,24 @@ handoff-compare: handoff-check scripts/flat_ports.tcl
 	if [ $$failed = 1 ]; then echo "handoff-compare: FAILED, logs in $(VIEWS)/logs"; exit 1; fi
 
 # the withdrawn macro must appear in no view that the flow reads or writes
+# $(1) synthesis folder, $(2) flow folder
+define check_withdrawn
+$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(1)/htb.v $(2)/final.v $(2)/final.def $(2)/final.gds \
+  $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*.lib $(KIT_DIR)/verilog/*.v)
+endef
+
 check-withdrawn: $(FLOW_DIR)/final.gds
-	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(SYNTH_DIR)/htb.v $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def \
-	  $(FLOW_DIR)/final.gds $(wildcard $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*.lib $(KIT_DIR)/verilog/*.v)
+	$(call check_withdrawn,$(SYNTH_DIR),$(FLOW_DIR))
 
 # slew at the macro input pins against the limit of the macro's view, at both corners
+# $(1) flow folder, $(2) stage whose database and extracted parasitics are read
+define macro_slew
+FLOW_DIR=$(1) LAYOUT_STAGE=$(2) $(call layout,scripts/macro_pin_slew.tcl) 2>&1 | tee $(1)/logs/macro_pin_slew.log \
+  | grep -E "^(class|addr|din|wmask|csb|web|Error)"
+endef
+
 check-macro-slew: $(FLOW_DIR)/11_eco.odb
-	$(call layout,scripts/macro_pin_slew.tcl) 2>&1 | tee $(FLOW_DIR)/logs/macro_pin_slew.log \
-	  | grep -E "^(class|addr|din|wmask|csb|web|Error)"
+	$(call macro_slew,$(FLOW_DIR),11_eco)
 
 # worst paths of each corner of the handed-off layout, timed with the parasitics of its sign-off run
 PATHS_DIR = $(BUILD)/paths
@@ -432,7 +442,8 @@ eco-views-bad: $(HANDOFF_DIR)/done eco/compare_views.py
 	@echo "eco-views-bad: the comparison failed as it must on every bad copy"
 
 # the project's own checks on the patched layout: scan shift through every chain, reset from an
-# unknown state on the copy's RTL and on the patched netlist, and equivalence with the copy's RTL
+# unknown state on the copy's RTL and on the patched netlist, equivalence with the copy's RTL,
+# the withdrawn macro and the slew at the macro input pins
 # $(1) targets, $(2) database, $(3) checks folder
 define eco_own_checks
 $(MAKE) --no-print-directory $(1) \
@@ -440,9 +451,15 @@ $(MAKE) --no-print-directory $(1) \
   XPROP_NETLIST=$(3)/netlist/htb.v SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_STAMP=$(ECO_SYNTH_DIR)/rtl.sum
 endef
 
-.PHONY: eco-checks
-eco-checks: $(ECO_FLOW_DIR)/eco.odb
+.PHONY: eco-checks eco-check-withdrawn eco-check-macro-slew
+eco-checks: $(ECO_FLOW_DIR)/eco.odb eco-check-withdrawn eco-check-macro-slew
 	$(call eco_own_checks,scan-shift reset-x-rtl reset-x-netlist equivalence,$(ECO_FLOW_DIR)/eco.odb,$(ECO_DIR)/checks)
+
+eco-check-withdrawn: $(ECO_FLOW_DIR)/final.gds
+	$(call check_withdrawn,$(ECO_SYNTH_DIR),$(ECO_FLOW_DIR))
+
+eco-check-macro-slew: $(ECO_FLOW_DIR)/eco.odb
+	$(call macro_slew,$(ECO_FLOW_DIR),eco)
 
 # the ECO's layout with 24 groups of spare cells, for the checks of a netlist with spares
 # A layout that holds its own spares is written again unchanged.

@@ -1,8 +1,8 @@
-set previous 11_eco
+set previous $::env(LAYOUT_STAGE)
 set clock_tree_built 1
 source flow/load.tcl
 foreach corner {slow fast} {
-    foreach mode {func shift} { read_spef -corner ${mode}_$corner $::env(FLOW_DIR)/11_eco_$corner.spef }
+    foreach mode {func shift} { read_spef -corner ${mode}_$corner $::env(FLOW_DIR)/${previous}_$corner.spef }
 }
 
 # worst slew at each class of macro input pin
