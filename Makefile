@@ -262,7 +262,7 @@ SIGNOFF_ARGS ?=
 signoff: gds picture own-checks check-withdrawn check-macro-slew eco-gds eco-picture eco-checks
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 	signoff run signoff/htb_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-views eco-paths
+	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-routes eco-views eco-paths
 
 # functional ECO of Release 1.1
 # The patches in eco/ apply to a copy of the project, which is synthesized on its own. The released
@@ -353,7 +353,8 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco.odb flow/merge_gds.py
 # the ECO's layout with the patch's cells marked
 eco-picture: $(ECO_FLOW_DIR)/final.png
 $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/final.gds eco/picture.py
-	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(ECO_FLOW_DIR)/reports/patch_cells.txt -rd out=$@ -rd width=900 \
+	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(ECO_FLOW_DIR)/reports/patch_cells.txt \
+	  -rd spare_map=$(ECO_FLOW_DIR)/reports/spares.tsv -rd out=$@ -rd width=900 \
 	  2>&1 | tee $(ECO_FLOW_DIR)/logs/picture.log | tail -1
 
 # the routes of Release 1.1's nets after the ECO against the stage's lists of changed and

@@ -1,7 +1,7 @@
 import pya
 
-# the ECO's layout as the release picture shows it, with the patch's cells in red and the swept
-# cells in green, each drawn as a square large enough to see at this size
+# the ECO's layout as the release picture shows it, with the patch's cells in red, the swept cells
+# in green and the spare groups in orange, each drawn as a square large enough to see at this size
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -9,9 +9,9 @@ layout = pya.Layout(True)
 layout.read(gds)
 top = layout.top_cell()
 
-spare = [instance for instance in top.each_inst()
-         if instance.cell.name.startswith(("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__tapvpwrvgnd"))]
-for instance in spare:
+physical = [instance for instance in top.each_inst()
+            if instance.cell.name.startswith(("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__tapvpwrvgnd"))]
+for instance in physical:
     instance.delete()
 
 added = layout.layer(250, 0)
@@ -24,9 +24,20 @@ for line in open(cells):
     box = pya.Box(x - half, y - half, x + half, y + half)
     top.shapes(added if kind == "added" else removed).insert(box)
 
+spares = layout.layer(252, 0)
+groups = {}
+for line in list(open(spare_map))[1:]:
+    group, name, master, x, y = line.split()
+    groups.setdefault(group, []).append((float(x), float(y)))
+half = int(12.0 / layout.dbu)
+for places in groups.values():
+    x = int(sum(place[0] for place in places) / len(places) / layout.dbu)
+    y = int(sum(place[1] for place in places) / len(places) / layout.dbu)
+    top.shapes(spares).insert(pya.Box(x - half, y - half, x + half, y + half))
+
 view.show_layout(layout, False)
 view.clear_layers()
-for source, color in (("67/20@1", 0x9aa8d0), ("251/0@1", 0x20a040), ("250/0@1", 0xd02020)):
+for source, color in (("67/20@1", 0x9aa8d0), ("251/0@1", 0x20a040), ("250/0@1", 0xd02020), ("252/0@1", 0xf08000)):
     node = pya.LayerPropertiesNode()
     node.source = source
     node.fill_color = color

@@ -48,6 +48,40 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $channel
 
+# reach of the spares: the largest distance, along the rows and across them, from a standard cell
+# to the middle of the nearest spare group
+set centres {}
+dict for {group places} [set groups [apply {{spares} {
+    set groups {}
+    foreach inst $spares {
+        regexp {^spare_(\d+)_} [$inst getName] -> group
+        dict lappend groups $group [$inst getLocation]
+    }
+    return $groups
+}} $spares]] {
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+set farthest {0 {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > [lindex $farthest 0]} { set farthest [list $nearest [$inst getName]] }
+}
+puts [format "ECO: %d spare groups; the farthest standard cell from its nearest group is %s, %.0f um along and across the rows" \
+    [llength $centres] [lindex $farthest 1] [expr {[lindex $farthest 0] / $dbu}]]
+
 # the changed start nets and the released ones, as the paths' comparison reads them
 set channel [open $::env(FLOW_DIR)/reports/rerouted_nets.txt w]
 dict for {name kind} $rerouted {

@@ -71,25 +71,23 @@ proc moved_start {step} {
     puts "ECO: after $step, [llength $moved] start cells moved and put back [lrange $moved 0 9]"
 }
 
-# Cells on legal places keep them, and new or moved cells take the nearest free site clear of
-# every held wire. The wires of changed nets are gone by then, so only held wires count.
+# Cells on legal places keep them, and new, resized or moved cells take the nearest free site
+# clear of every routed net but their own, whose wires go.
 proc legalize {} {
     destroy_touched
+    set moved {}
+    set own {}
+    dict for {name state} [patch_state] {
+        if {[dict exists $::legal_state $name] && [dict get $::legal_state $name] eq $state} continue
+        set inst [$::block findInst $name]
+        lappend moved $inst
+        foreach iterm [$inst getITerms] { dict set own [$iterm getNet] 1 }
+    }
     set wired {}
     foreach net [$::block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend wired $net }
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $own $net]} { lappend wired $net }
     }
-    set keep {}
-    set moved {}
-    dict for {name state} [patch_state] {
-        set inst [$::block findInst $name]
-        if {[dict exists $::legal_state $name] && [dict get $::legal_state $name] eq $state} {
-            lappend keep $inst
-        } else {
-            lappend moved $inst
-        }
-    }
-    set costs [sites::legalize $::block $wired {} [concat $keep $moved]]
+    set costs [sites::legalize $::block $wired {} $moved]
     set total 0
     set far {}
     foreach entry $costs {
@@ -99,8 +97,8 @@ proc legalize {} {
     }
     set ::legal_state [patch_state]
     set dbu [$::block getDbUnitsPerMicron]
-    puts [format "ECO: %d new cells legalized clear of %d held nets, %d moved, %.1f um in all, %d over 20 rows, farthest %s" \
-        [llength $costs] [llength $wired] [llength $moved] [expr {double($total) / $dbu}] [llength $far] \
+    puts [format "ECO: %d new or changed cells legalized clear of %d routed nets, %.1f um in all, %d over 20 rows, farthest %s" \
+        [llength $moved] [llength $wired] [expr {double($total) / $dbu}] [llength $far] \
         [lrange [lsort -integer -decreasing -index 1 $far] 0 4]]
 }
 

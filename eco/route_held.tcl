@@ -167,15 +167,21 @@ proc release_for {report pass} {
 source flow/routing_layers.tcl
 set drc $::env(FLOW_DIR)/reports/eco_drc.rpt
 set antenna $::env(FLOW_DIR)/reports/eco_antenna.rpt
-proc wired_nets {} {
+# routed nets other than those of the cells given, whose wires go if the cells move
+proc wired_nets {insts} {
+    set own {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] { dict set own [$iterm getNet] 1 }
+    }
     set wired {}
     foreach net [$::block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend wired $net }
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $own $net]} { lappend wired $net }
     }
     return $wired
 }
 
-# Diodes that the router adds against antenna violations must also sit clear of held wires.
+# The router cures antenna violations with metal bridges alone. Diodes that repair adds for the
+# rest must also sit clear of held wires.
 proc new_diodes {} {
     set new {}
     foreach inst [$::block getInsts] {
@@ -194,22 +200,7 @@ set violations -1
 set antennas -1
 for {set pass 1} {$pass <= 6} {incr pass} {
     if {$full_route} { global_route -allow_congestion -congestion_report_file $::env(FLOW_DIR)/reports/eco_congestion.rpt }
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc -verbose 1
-    set new [new_diodes]
-    if {[llength $new]} {
-        set moved 0
-        foreach entry [sites::legalize $block [wired_nets] $held $new] {
-            lassign $entry name cost
-            if {$cost == 0} continue
-            incr moved
-            foreach iterm [[$block findInst $name] getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            }
-        }
-        puts "ECO: pass $pass, the router added [llength $new] diodes, $moved of them moved clear of held wires"
-        if {$moved > 0} continue
-    }
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas -output_drc $drc -verbose 1
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas -report_file $antenna]
     puts "ECO: pass $pass, $violations routing violations, $antennas antenna violations"
@@ -220,6 +211,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$violations > 0} {
         set count [release_for $drc $pass]
         puts "ECO: $count held nets released after pass $pass"
+        if {[dict size $::released] > 100} { error "over 100 held nets released: the changed nets do not fit around the start's wires" }
         if {$count > 0} {
             set full_route 1
             continue
@@ -231,7 +223,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     global_route -start_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     set new [new_diodes]
-    sites::legalize $block [wired_nets] $held $new
+    sites::legalize $block [wired_nets $new] $held $new
     foreach inst $new {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -76,10 +76,9 @@ index c863774..e9e8113 100644
       - The meter charged each descriptor with the overhead read at its
         acceptance, and the link and port buckets charge it with the overhead
 diff --git a/doc/spec.rst b/doc/spec.rst
-index a19c123..2d6460b 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -507,7 +507,7 @@ enable on ``scan_en``, 689 at 384 links:
+@@ -507,7 +507,7 @@
       - a write of a priority of the group
     * - event counters
       - 6
@@ -88,3 +87,16 @@ index a19c123..2d6460b 100644
     * - link timers
       - 384
       - a timer write of the link
+@@ -555,6 +555,12 @@
+ placement, and chain 8 the fabric flops. No chain crosses a domain or ends on
+ a synchronizer's first stage.
+ 
++The layout also holds 24 spare flops, one in each group of spare cells, for
++later fixes in the metal masks alone. They are on no chain and off the clock
++tree. Their clock, data, scan input and scan enable are tied low and their
++reset is held inactive, so they hold no state of the design and take no part
++in scan.
++
+ Size
+ ----
+ 

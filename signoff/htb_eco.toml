@@ -1,6 +1,6 @@
 # Release 1.1 with writable event counters, as a functional ECO on its routed layout: the
 # design is the patched copy of the project in the build folder, and the layout the ECO's
-include = ["signoff/htb.limits.toml", "signoff/htb_eco_swept.toml"]
+include = ["signoff/htb.limits.toml", "signoff/htb_eco_except.toml"]
 design = "$build/eco/src/design.json"
 
 [vars]
@@ -12,14 +12,20 @@ def = "$build/eco/flow/final.def"
 gds = "$build/eco/flow/final.gds"
 
 # Release 1.1's final layout, whose digest the ECO stage checks before it starts
-# The cells that the ECO sweeps are listed in the included file, which the stage writes.
+# The cells that the ECO sweeps and the spare flops are listed in the included file, which the
+# stage writes.
 [frozen]
 start = "$build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[rebuilt]]
-committed = "signoff/htb_eco_swept.toml"
+committed = "signoff/htb_eco_except.toml"
 built = "$build/eco/flow/reports/swept.toml"
+
+# the spare cells' map, for later fixes in the metal masks alone
+[[rebuilt]]
+committed = "eco/spare_map.tsv"
+built = "$build/eco/flow/reports/spares.tsv"
 
 [[mode]]
 name = "func"
