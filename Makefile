@@ -333,7 +333,7 @@ $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	  ROUTE_IN=$(ECO_FLOW_DIR)/patched_$$round.def ROUTE_OUT=$(ECO_FLOW_DIR)/routed_$$round.def \
 	    run eco_route_$$round $(call layout,eco/route_held.tcl); \
 	  run eco_splice_$$round python3 eco/splice_def.py $(ECO_FLOW_DIR)/patched_$$round.def $(ECO_FLOW_DIR)/routed_$$round.def \
-	    $(ECO_FLOW_DIR)/reports/released_nets.txt $(ECO_FLOW_DIR)/spliced_$$round.def $(ECO_FLOW_DIR)/reports/routed_$$round.txt; \
+	    $(ECO_FLOW_DIR)/reports/changed_nets.txt $(ECO_FLOW_DIR)/reports/released_nets.txt $(ECO_FLOW_DIR)/spliced_$$round.def $(ECO_FLOW_DIR)/reports/routed_$$round.txt; \
 	  ROUND=$$round ROUND_IN=$(ECO_FLOW_DIR)/spliced_$$round.def run eco_round_$$round $(call layout,eco/round.tcl); \
 	  test ! -f $(ECO_FLOW_DIR)/final.def || break; \
 	  round=$$((round + 1)); \

@@ -122,7 +122,11 @@ def main():
     missing = set(listed) & set(removed)
     if missing:
         failures.append(f"{len(missing)} listed start nets are missing from the final NETS: {first(missing)}")
+    # A released net that the router happened to route as before is held in effect, and is counted
+    # apart; a changed net must differ.
     held = set(listed) - routed - missing
+    returned = {name for name in held if listed[name] == "released"}
+    held -= returned
     if held:
         failures.append(f"{len(held)} listed start nets are not routed differently: {first(held)}")
     if rewired - set(listed):
@@ -193,6 +197,7 @@ def main():
     rows += [(f"  {kind}", by_kind[kind]) for kind in CHANGED_KINDS + ("released",)]
     if by_kind["unlisted"]:
         rows.append(("  in no list", by_kind["unlisted"]))
+    rows.append(("released, routed as before", len(returned)))
     rows += [("  pins changed, of these", len(rewired & routed)),
              ("created", len(created)),
              ("  listed as created", sum(1 for name in created if changed.get(name) == "created")),

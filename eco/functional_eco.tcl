@@ -406,6 +406,10 @@ foreach name [dict keys $rerouted] {
 set channel [open $::env(FLOW_DIR)/reports/start_cells.tcl w]
 puts $channel "set start_cells [list $start_cells]"
 close $channel
+set start_nets [dict map {name pins} $start_pins { expr 1 }]
+set channel [open $::env(FLOW_DIR)/reports/start_nets.tcl w]
+puts $channel "set start_nets [list $start_nets]"
+close $channel
 set count [write_lists]
 
 # the swept cells and the spare flops, as exceptions of the frozen check

@@ -67,7 +67,9 @@ dict for {group places} [set groups [apply {{spares} {
     }
     lappend centres [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
 }
-set farthest {0 {}}
+# Cells in the macros' channel keep-outs are counted apart, as the grid leaves the channels out.
+set keepouts [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set farthest {area {0 {}} channels {0 {}}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match *tapvpwrvgnd* [$master getName]]} continue
@@ -77,10 +79,17 @@ foreach inst [$block getInsts] {
         set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
         if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
     }
-    if {$nearest > [lindex $farthest 0]} { set farthest [list $nearest [$inst getName]] }
+    set where area
+    foreach box $keepouts {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set where channels }
+    }
+    if {$nearest > [lindex [dict get $farthest $where] 0]} { dict set farthest $where [list $nearest [$inst getName]] }
 }
-puts [format "ECO: %d spare groups; the farthest standard cell from its nearest group is %s, %.0f um along and across the rows" \
-    [llength $centres] [lindex $farthest 1] [expr {[lindex $farthest 0] / $dbu}]]
+foreach where {area channels} {
+    lassign [dict get $farthest $where] distance name
+    puts [format "ECO: %d spare groups; in the %s the farthest standard cell from its nearest group is %s, %.0f um along and across the rows" \
+        [llength $centres] [expr {$where eq "area" ? "standard-cell area" : "macros' channels"}] $name [expr {$distance / $dbu}]]
+}
 
 # the changed start nets and the released ones, as the paths' comparison reads them
 set channel [open $::env(FLOW_DIR)/reports/rerouted_nets.txt w]

@@ -171,9 +171,12 @@ proc load_def {path} {
 
 # the nets that the routing session routes: those without wires; and every changed net's kind
 proc write_lists {} {
+    if {![info exists ::start_nets]} { source $::env(FLOW_DIR)/reports/start_nets.tcl }
     set channel [open $::env(FLOW_DIR)/reports/changed_nets.txt w]
     foreach name [lsort [dict keys $::rerouted]] {
-        if {[$::block findNet $name] ne "NULL"} { puts $channel "[string map {\\ {}} $name] [dict get $::rerouted $name]" }
+        if {[$::block findNet $name] eq "NULL"} continue
+        set kind [expr {[dict exists $::start_nets $name] ? [dict get $::rerouted $name] : "created"}]
+        puts $channel "[string map {\\ {}} $name] $kind"
     }
     close $channel
     set route {}

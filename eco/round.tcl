@@ -31,7 +31,7 @@ foreach scene {func_fast shift_fast} {
     if {[worst_slack -min -scene $scene] < 0.05} { set short 1 }
 }
 
-if {$short && $round < 3} {
+if {$short && $round < 6} {
     remove_fillers
     set legal_state [patch_state]
     repair_patch 0.0
@@ -41,8 +41,9 @@ if {$short && $round < 3} {
     write_def $::env(FLOW_DIR)/patched_[expr {$round + 1}].def
 } else {
     if {$short} { puts "ECO: round $round is the last, and timing is still short" }
+    # The supply nets keep the start's wildcard connections, which take in the fill cells.
+    # global_connect would list every cell's supply pins in them instead.
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    global_connect
     check_placement -verbose
     write_def $::env(FLOW_DIR)/final.def
 }

@@ -2,25 +2,30 @@
 # The router moves neighbouring wires and clock trunks whatever their wire type, so every held
 # net becomes a special net here, with its wires as special wires, which the router only avoids.
 # This session's database is scratch: only the changed nets' wiring and any diodes leave it.
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $::env(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-read_def $::env(ROUTE_IN)
+source eco/repair.tcl
+load_def $::env(ROUTE_IN)
 set block [ord::get_db_block]
-source eco/sites.tcl
 source $::env(FLOW_DIR)/reports/route_nets.tcl
 source $::env(FLOW_DIR)/reports/start_cells.tcl
 set protected {}
 foreach name [split [string trim [read [open $::env(FLOW_DIR)/reports/protected_nets.txt]]] \n] { dict set protected $name 1 }
 
+# Nets that earlier rounds routed (changed nets and released ones) are held here as well, but
+# they go back to the router whenever a violation needs room, before any start net does.
+# Rerouting all of them in every round moved their parasitics so much that the rounds' repairs
+# did not converge.
 set route {}
-foreach name $route_nets { dict set route $name 1 }
+foreach name $route_nets { dict set route [string map {\\ {}} $name] 1 }
+set own {}
+foreach name [dict keys $rerouted] { dict set own [string map {\\ {}} $name] 1 }
+foreach line [split [read [open $::env(FLOW_DIR)/reports/released_nets.txt]] \n] {
+    if {[llength $line]} { dict set own [lindex $line 0] 1 }
+}
 set held {}
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $route [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $route [string map {\\ {}} [$net getName]]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
@@ -47,15 +52,23 @@ foreach name $route_nets {
     if {[$net getWire] ne "NULL"} { error "changed net $name came with wires" }
     incr routed
 }
-puts "ECO: $routed changed nets to route, [llength $held] start nets held as special nets"
+set held_own 0
+foreach net $held {
+    if {[dict exists $own [string map {\\ {}} [$net getName]]]} { incr held_own }
+}
+puts "ECO: $routed changed nets to route, [expr {[llength $held] - $held_own}] start nets and $held_own nets of earlier rounds held as special nets"
 
 # A held net goes back to the router only when a changed net cannot be routed beside it, and
 # never a clock net or a net of the start's worst paths.
 set released {}
+proc is_own {net} {
+    return [dict exists $::own [string map {\\ {}} [$net getName]]]
+}
+
 proc release {net reason} {
     foreach special [$net getSWires] { odb::dbSWire_destroy $special }
     $net clearSpecial
-    dict set ::released [$net getName] $reason
+    if {![is_own $net]} { dict set ::released [$net getName] $reason }
     set index [lsearch -exact $::held $net]
     set ::held [lreplace $::held $index $index]
 }
@@ -78,8 +91,10 @@ proc markers {report} {
     return $found
 }
 
-# Held nets that a violation names go back to the router. Where it names only changed nets, the
-# held net nearest its box on its layer goes back, of those as near the one with fewest shapes.
+# Held nets that a violation names go back to the router: those of earlier rounds always, start
+# nets unless they are clock nets or on the worst paths. Where it names only nets being routed,
+# the held net nearest its box on its layer goes back, a net of earlier rounds before a start net,
+# and of those as near the one with fewest shapes.
 proc release_for {report pass} {
     set count 0
     set crowded {}
@@ -90,6 +105,11 @@ proc release_for {report pass} {
             set net [$::block findNet $name]
             if {$net eq "NULL" || ![$net isSpecial] || [lsearch -exact $::held $net] < 0} continue
             set named 1
+            if {[is_own $net]} {
+                release $net ""
+                incr count
+                continue
+            }
             if {[$net getSigType] ne "SIGNAL" || [dict exists $::protected $name]} {
                 puts "ECO: held net $name meets a changed net, but it is a clock net or on a worst path, so it stays"
                 continue
@@ -117,7 +137,8 @@ proc release_for {report pass} {
     }
     set choice {}
     foreach net $::held {
-        if {[$net getSigType] ne "SIGNAL" || [dict exists $::protected [$net getName]]} continue
+        set mine [is_own $net]
+        if {!$mine && ([$net getSigType] ne "SIGNAL" || [dict exists $::protected [$net getName]])} continue
         set shapes 0
         set hits {}
         foreach special [$net getSWires] {
@@ -140,7 +161,7 @@ proc release_for {report pass} {
                                 if {$via eq "NULL"} { set via [$box getBlockVia] }
                                 if {[[$via getBottomLayer] getName] ne $layer && [[$via getTopLayer] getName] ne $layer} continue
                             } elseif {[[$box getTechLayer] getName] ne $layer} continue
-                            set tier [expr {$gap <= 200 ? 0 : ($gap <= 1000 ? 1 : 2)}]
+                            set tier [expr {($gap <= 200 ? 0 : ($gap <= 1000 ? 1 : 2)) + ($mine ? 0 : 3)}]
                             if {![dict exists $hits $marker] || [dict get $hits $marker] > $tier} { dict set hits $marker $tier }
                         }
                     }
@@ -164,6 +185,10 @@ proc release_for {report pass} {
     return $count
 }
 
+# Global routing weighs each changed net by its slack, on wires estimated from placement, so that
+# the critical ones get the short ways through crowded gcells. Without timing a two-pin net of
+# the patch took 487 um for 60 um of distance.
+estimate_parasitics -placement
 source flow/routing_layers.tcl
 set drc $::env(FLOW_DIR)/reports/eco_drc.rpt
 set antenna $::env(FLOW_DIR)/reports/eco_antenna.rpt
@@ -210,7 +235,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     # held nets that block a changed net
     if {$violations > 0} {
         set count [release_for $drc $pass]
-        puts "ECO: $count held nets released after pass $pass"
+        puts "ECO: $count held nets released after pass $pass, [dict size $::released] start nets in all"
         if {[dict size $::released] > 100} { error "over 100 held nets released: the changed nets do not fit around the start's wires" }
         if {$count > 0} {
             set full_route 1

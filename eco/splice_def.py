@@ -2,10 +2,11 @@
 
 The patched DEF holds every cell and every held wire; the routed DEF, written by the routing
 session, holds the same cells and any diodes that it added, and wiring only on the nets that it
-routed. The result is the patched DEF with those nets' entries and the diodes taken over. Any
-other difference between the two is an error.
+routed: the changed nets of every round and the released nets. The result is the patched DEF
+with those nets' entries and the diodes taken over. Any other difference between the two is an
+error.
 
-usage: splice_def.py PATCHED.def ROUTED.def RELEASED_NETS OUT.def ROUTED_NETS_OUT
+usage: splice_def.py PATCHED.def ROUTED.def CHANGED_NETS RELEASED_NETS OUT.def ROUTED_NETS_OUT
 """
 
 import re
@@ -64,9 +65,11 @@ def routed(entry):
 
 
 def main():
-    patched_path, routed_path, released_path, out_path, list_path = sys.argv[1:6]
-    with open(released_path) as listing:
-        released = {line.split()[0] for line in listing if line.strip()}
+    patched_path, routed_path, changed_path, released_path, out_path, list_path = sys.argv[1:7]
+    movable = set()
+    for path in (changed_path, released_path):
+        with open(path) as listing:
+            movable.update(line.split()[0] for line in listing if line.strip())
     patched = sections(patched_path)
     after = {piece[0]: piece for piece in sections(routed_path) if isinstance(piece, tuple)}
     for name in ("COMPONENTS", "NETS", "SPECIALNETS"):
@@ -101,7 +104,7 @@ def main():
                     raise SystemExit(f"net {net} is missing from the routed DEF")
                 replacement = new_nets[net]
                 if routed(replacement):
-                    if routed(entry) and net.replace("\\", "") not in released:
+                    if routed(entry) and net.replace("\\", "") not in movable:
                         raise SystemExit(f"net {net} is routed in both DEFs")
                     spliced.append(replacement)
                     taken.append(net)
