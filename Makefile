@@ -388,6 +388,17 @@ eco-routes-bad: eco-routes eco/bad_routes.py
 	rm -f $(ECO_ROUTES_BAD)/*.def
 	@echo "eco-routes-bad: the comparison failed on both copies, as it must"
 
+# the ECO's new cells against the held wires, read from the start's DEF, and against the rows, the
+# other cells and the tie cells' free sites
+ECO_SITES_DIR = $(ECO_DIR)/sites
+SITE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(ROUTE_LEFS)
+check_sites = $(PIN) python3 eco/check_sites.py $(FLOW_DIR)/final.def $(1) $(2) $(SITE_LEFS)
+
+.PHONY: eco-sites
+eco-sites: $(ECO_FLOW_DIR)/eco.odb eco/check_sites.py eco/def_nets.py
+	mkdir -p $(ECO_SITES_DIR)
+	$(call check_sites,$(ECO_FLOW_DIR)/final.def,$(ECO_REPORTS)) | tee $(ECO_SITES_DIR)/sites.rpt
+
 # the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics, with
 # the cause of each move
 ECO_PATHS_DIR = $(ECO_DIR)/paths
