@@ -394,10 +394,30 @@ ECO_SITES_DIR = $(ECO_DIR)/sites
 SITE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(ROUTE_LEFS)
 check_sites = $(PIN) python3 eco/check_sites.py $(FLOW_DIR)/final.def $(1) $(2) $(SITE_LEFS)
 
-.PHONY: eco-sites
+.PHONY: eco-sites eco-sites-bad
 eco-sites: $(ECO_FLOW_DIR)/eco.odb eco/check_sites.py eco/def_nets.py
 	mkdir -p $(ECO_SITES_DIR)
 	$(call check_sites,$(ECO_FLOW_DIR)/final.def,$(ECO_REPORTS)) | tee $(ECO_SITES_DIR)/sites.rpt
+
+# The check must fail with exit 1 on a copy with one new cell moved under a held met1 wire, naming
+# the cell and that wire's net, and with exit 2 on a list of changed nets with an unparsed line.
+ECO_SITES_BAD = $(ECO_DIR)/sites-bad
+eco-sites-bad: $(ECO_FLOW_DIR)/eco.odb eco/check_sites.py eco/bad_sites.py eco/def_nets.py
+	rm -rf $(ECO_SITES_BAD) && mkdir -p $(ECO_SITES_BAD)/reports
+	$(PIN) python3 eco/bad_sites.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def $(ECO_REPORTS) $(ECO_SITES_BAD) $(SITE_LEFS)
+	@status=0; $(call check_sites,$(ECO_SITES_BAD)/moved.def,$(ECO_REPORTS)) > $(ECO_SITES_BAD)/moved.log || status=$$?; \
+	  if [ $$status != 1 ]; then tail -3 $(ECO_SITES_BAD)/moved.log; echo "eco-sites-bad: the moved cell gave exit $$status"; exit 1; fi; \
+	  grep "^FAIL" $(ECO_SITES_BAD)/moved.log | grep -F "$$(sed -n 1p $(ECO_SITES_BAD)/expected.txt)" \
+	    | grep -F "$$(sed -n 2p $(ECO_SITES_BAD)/expected.txt)" \
+	  || { tail -3 $(ECO_SITES_BAD)/moved.log; echo "eco-sites-bad: no failure names the moved cell and the wire's net"; exit 1; }
+	cp $(ECO_REPORTS)/released_nets.txt $(ECO_SITES_BAD)/reports/
+	{ cat $(ECO_REPORTS)/changed_nets.txt; echo "unparsed"; } > $(ECO_SITES_BAD)/reports/changed_nets.txt
+	@status=0; $(call check_sites,$(ECO_FLOW_DIR)/final.def,$(ECO_SITES_BAD)/reports) > $(ECO_SITES_BAD)/unparsed.log || status=$$?; \
+	  if [ $$status != 2 ]; then tail -3 $(ECO_SITES_BAD)/unparsed.log; echo "eco-sites-bad: the unparsed list gave exit $$status"; exit 1; fi; \
+	  grep -m1 "cannot read the inputs: .*unreadable line: unparsed" $(ECO_SITES_BAD)/unparsed.log \
+	  || { tail -3 $(ECO_SITES_BAD)/unparsed.log; echo "eco-sites-bad: the unparsed list failed otherwise"; exit 1; }
+	rm -f $(ECO_SITES_BAD)/moved.def
+	@echo "eco-sites-bad: the check failed on the moved cell and on the unparsed list, as it must"
 
 # the 20 worst paths before and after the ECO, each layout on its own sign-off parasitics, with
 # the cause of each move
