@@ -262,7 +262,7 @@ SIGNOFF_ARGS ?=
 signoff: gds picture own-checks check-withdrawn check-macro-slew eco-gds eco-picture eco-checks
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 	signoff run signoff/htb_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-routes eco-views eco-paths
+	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-routes eco-sites eco-views eco-paths
 
 # functional ECO of Release 1.1
 # The patches in eco/ apply to a copy of the project, which is synthesized on its own. The released
@@ -306,7 +306,8 @@ $(ECO_DIR)/patch/patch.tcl: $(STAMPS)/eco_patch.sum
 	tail -2 $(@D)/patch.log
 
 eco: $(ECO_FLOW_DIR)/eco.odb
-ECO_STAGE_SCRIPTS = eco/functional_eco.tcl eco/repair.tcl eco/sites.tcl eco/route_held.tcl eco/splice_def.py eco/round.tcl eco/read_back.tcl
+ECO_STAGE_SCRIPTS = eco/functional_eco.tcl eco/repair.tcl eco/sites.tcl eco/legalize.py eco/route_held.tcl eco/splice_def.py \
+	eco/round.tcl eco/best_round.py eco/finish.tcl eco/keep_supplies.py eco/read_back.tcl
 $(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl $(ECO_STAGE_SCRIPTS) eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
 define check_start
 @digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(ECO_START_DIGEST)" \
@@ -319,30 +320,41 @@ eco-start: $(FLOW_DIR)/final.def
 
 # The stage edits the start in one session and routes the changed nets in another, in which
 # every other net is held, then splices their wiring into the edited layout. Each round reads
-# that layout back and either repairs it for another routing pass or fills it.
+# that layout back and repairs it for another routing pass while a margin is short, and the
+# round kept is filled. The lists of each round are kept, and the kept round's become the
+# stage's.
+ECO_LISTS = changed_nets.txt route_nets.tcl released_nets.txt
 $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	$(check_start)
 	rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	cp $(FLOW_DIR)/11_eco.odb $(ECO_FLOW_DIR)/start.odb
 	touch $(ECO_FLOW_DIR)/reports/released_nets.txt
 	start=$$(date +%s); export FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco; \
+	reports=$(ECO_FLOW_DIR)/reports; \
 	run() { log=$(ECO_FLOW_DIR)/logs/$$1.log; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; \
 	run eco_edit $(call layout,eco/functional_eco.tcl); \
 	round=0; \
 	while :; do \
 	  ROUTE_IN=$(ECO_FLOW_DIR)/patched_$$round.def ROUTE_OUT=$(ECO_FLOW_DIR)/routed_$$round.def \
 	    run eco_route_$$round $(call layout,eco/route_held.tcl); \
+	  for list in $(ECO_LISTS); do cp $$reports/$$list $$reports/$$round.$$list; done; \
 	  run eco_splice_$$round python3 eco/splice_def.py $(ECO_FLOW_DIR)/patched_$$round.def $(ECO_FLOW_DIR)/routed_$$round.def \
-	    $(ECO_FLOW_DIR)/reports/changed_nets.txt $(ECO_FLOW_DIR)/reports/released_nets.txt $(ECO_FLOW_DIR)/spliced_$$round.def $(ECO_FLOW_DIR)/reports/routed_$$round.txt; \
+	    $$reports/changed_nets.txt $$reports/released_nets.txt $(ECO_FLOW_DIR)/spliced_$$round.def $$reports/routed_$$round.txt; \
 	  ROUND=$$round ROUND_IN=$(ECO_FLOW_DIR)/spliced_$$round.def run eco_round_$$round $(call layout,eco/round.tcl); \
-	  test ! -f $(ECO_FLOW_DIR)/final.def || break; \
+	  test -f $(ECO_FLOW_DIR)/patched_$$((round + 1)).def || break; \
 	  round=$$((round + 1)); \
 	done; \
+	best=$$(python3 eco/best_round.py $$reports 2> $(ECO_FLOW_DIR)/logs/eco_rounds.log); \
+	echo "ECO: round $$best kept" >> $(ECO_FLOW_DIR)/logs/eco_rounds.log; \
+	for list in $(ECO_LISTS); do cp $$reports/$$best.$$list $$reports/$$list; done; \
+	FINISH_IN=$(ECO_FLOW_DIR)/spliced_$$best.def run eco_finish $(call layout,eco/finish.tcl); \
+	run eco_supplies python3 eco/keep_supplies.py $(ECO_FLOW_DIR)/filled.def $(ECO_FLOW_DIR)/spliced_$$best.def \
+	  $(ECO_FLOW_DIR)/final.def; \
 	run eco_read_back $(call layout,eco/read_back.tcl); \
 	echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/logs/eco.log
-	grep -hE "^(ECO|stage|spliced)" $(ECO_FLOW_DIR)/logs/eco_edit.log $(ECO_FLOW_DIR)/logs/eco_route_*.log \
-	  $(ECO_FLOW_DIR)/logs/eco_splice_*.log $(ECO_FLOW_DIR)/logs/eco_round_*.log $(ECO_FLOW_DIR)/logs/eco_read_back.log \
-	  | tee -a $(ECO_FLOW_DIR)/logs/eco.log
+	grep -hE "^(ECO|stage|spliced|round)" $(ECO_FLOW_DIR)/logs/eco_edit.log $(ECO_FLOW_DIR)/logs/eco_route_*.log \
+	  $(ECO_FLOW_DIR)/logs/eco_splice_*.log $(ECO_FLOW_DIR)/logs/eco_round_*.log $(ECO_FLOW_DIR)/logs/eco_rounds.log \
+	  $(ECO_FLOW_DIR)/logs/eco_read_back.log | tee -a $(ECO_FLOW_DIR)/logs/eco.log
 
 eco-gds: $(ECO_FLOW_DIR)/final.gds
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/eco.odb flow/merge_gds.py

@@ -14,8 +14,7 @@ DUMP lines (database units):
   held LAYER X0 Y0 X1 Y1               a held shape on li1 or met1
   master NAME WIDTH HEIGHT TIE
   shape MASTER KIND LAYER X0 Y0 X1 Y1  KIND: obs, or the signal pin's name
-  cell NAME MASTER X Y ACCESS          in the order of placement, at its wanted origin; ACCESS 0
-                                       for a diode whose pin the router has already reached
+  cell NAME MASTER X Y                 in the order of placement, at its wanted origin
 OUT lines: NAME X Y ORIENT
 """
 
@@ -115,7 +114,7 @@ def main():
             elif kind == "shape":
                 shapes[words[1]].append((words[2], words[3], tuple(int(value) for value in words[4:8])))
             elif kind == "cell":
-                cells.append((words[1], words[2], int(words[3]), int(words[4]), words[5] == "1"))
+                cells.append((words[1], words[2], int(words[3]), int(words[4])))
             else:
                 raise SystemExit(f"{dump}: unparsed line: {line.rstrip()}")
     if not rows:
@@ -150,7 +149,7 @@ def main():
     for index in free:
         free[index].sort()
 
-    def fits(master, orient, x, y, row, access=True):
+    def fits(master, orient, x, y, row):
         width, height, tie = masters[master]
         geometry = [(kind, layer, transform(rect, orient, height, x, y)) for kind, layer, rect in shapes[master]]
         near = {layer: list(held.near(layer, row, x - 1000, x + width + 1000)) for layer in ("li1", "met1")}
@@ -168,10 +167,10 @@ def main():
                 if kind != "obs":
                     met1_pins.add(kind)
         # a pin with its own met1, clear of held met1 as checked above, is reached on met1
-        return not access or all(accessible(rects, near["met1"] + own_met1) for pin, rects in pins.items() if pin not in met1_pins)
+        return all(accessible(rects, near["met1"] + own_met1) for pin, rects in pins.items() if pin not in met1_pins)
 
     placed = []
-    for name, master, target_x, target_y, access in cells:
+    for name, master, target_x, target_y in cells:
         width, height, tie = masters[master]
         margin = site_width if tie else 0
         need = width + 2 * margin
@@ -210,7 +209,7 @@ def main():
                             if best is not None and cost >= best[0]:
                                 done = True
                                 continue
-                            if fits(master, orients[index], x, y, index, access):
+                            if fits(master, orients[index], x, y, index):
                                 best = (cost, index, position, x)
                                 done = True
                         if done:

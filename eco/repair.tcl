@@ -171,7 +171,7 @@ proc load_def {path} {
 
 # the nets that the routing session routes: those without wires; and every changed net's kind
 proc write_lists {} {
-    if {![info exists ::start_nets]} { source $::env(FLOW_DIR)/reports/start_nets.tcl }
+    if {![info exists ::start_nets]} { uplevel #0 [list source $::env(FLOW_DIR)/reports/start_nets.tcl] }
     set channel [open $::env(FLOW_DIR)/reports/changed_nets.txt w]
     foreach name [lsort [dict keys $::rerouted]] {
         if {[$::block findNet $name] eq "NULL"} continue

@@ -10,10 +10,9 @@ source $::env(FLOW_DIR)/reports/start_cells.tcl
 set protected {}
 foreach name [split [string trim [read [open $::env(FLOW_DIR)/reports/protected_nets.txt]]] \n] { dict set protected $name 1 }
 
-# Nets that earlier rounds routed (changed nets and released ones) are held here as well, but
-# they go back to the router whenever a violation needs room, before any start net does.
-# Rerouting all of them in every round moved their parasitics so much that the rounds' repairs
-# did not converge.
+# Nets that earlier rounds routed (changed nets and released ones) go back to the router with the
+# new ones, from their wires, which it loads and moves only to make way. Held like start nets,
+# they left the router no way through the crowded gcells, and it gave up after 1,763 violations.
 set route {}
 foreach name $route_nets { dict set route [string map {\\ {}} $name] 1 }
 set own {}
@@ -25,7 +24,8 @@ set held {}
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $route [string map {\\ {}} [$net getName]]]} continue
+    set plain [string map {\\ {}} [$net getName]]
+    if {[$net isSpecial] || [dict exists $route $plain] || [dict exists $own $plain]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
@@ -52,23 +52,15 @@ foreach name $route_nets {
     if {[$net getWire] ne "NULL"} { error "changed net $name came with wires" }
     incr routed
 }
-set held_own 0
-foreach net $held {
-    if {[dict exists $own [string map {\\ {}} [$net getName]]]} { incr held_own }
-}
-puts "ECO: $routed changed nets to route, [expr {[llength $held] - $held_own}] start nets and $held_own nets of earlier rounds held as special nets"
+puts "ECO: $routed changed nets to route, [expr {[dict size $own] - $routed}] of earlier rounds that the router may move, [llength $held] start nets held as special nets"
 
 # A held net goes back to the router only when a changed net cannot be routed beside it, and
 # never a clock net or a net of the start's worst paths.
 set released {}
-proc is_own {net} {
-    return [dict exists $::own [string map {\\ {}} [$net getName]]]
-}
-
 proc release {net reason} {
     foreach special [$net getSWires] { odb::dbSWire_destroy $special }
     $net clearSpecial
-    if {![is_own $net]} { dict set ::released [$net getName] $reason }
+    dict set ::released [$net getName] $reason
     set index [lsearch -exact $::held $net]
     set ::held [lreplace $::held $index $index]
 }
@@ -91,10 +83,9 @@ proc markers {report} {
     return $found
 }
 
-# Held nets that a violation names go back to the router: those of earlier rounds always, start
-# nets unless they are clock nets or on the worst paths. Where it names only nets being routed,
-# the held net nearest its box on its layer goes back, a net of earlier rounds before a start net,
-# and of those as near the one with fewest shapes.
+# Held nets that a violation names go back to the router, unless they are clock nets or on the
+# worst paths. Where it names only nets being routed, the held net nearest its box on its layer
+# goes back, and of those as near the one with fewest shapes.
 proc release_for {report pass} {
     set count 0
     set crowded {}
@@ -105,11 +96,6 @@ proc release_for {report pass} {
             set net [$::block findNet $name]
             if {$net eq "NULL" || ![$net isSpecial] || [lsearch -exact $::held $net] < 0} continue
             set named 1
-            if {[is_own $net]} {
-                release $net ""
-                incr count
-                continue
-            }
             if {[$net getSigType] ne "SIGNAL" || [dict exists $::protected $name]} {
                 puts "ECO: held net $name meets a changed net, but it is a clock net or on a worst path, so it stays"
                 continue
@@ -137,8 +123,7 @@ proc release_for {report pass} {
     }
     set choice {}
     foreach net $::held {
-        set mine [is_own $net]
-        if {!$mine && ([$net getSigType] ne "SIGNAL" || [dict exists $::protected [$net getName]])} continue
+        if {[$net getSigType] ne "SIGNAL" || [dict exists $::protected [$net getName]]} continue
         set shapes 0
         set hits {}
         foreach special [$net getSWires] {
@@ -161,7 +146,7 @@ proc release_for {report pass} {
                                 if {$via eq "NULL"} { set via [$box getBlockVia] }
                                 if {[[$via getBottomLayer] getName] ne $layer && [[$via getTopLayer] getName] ne $layer} continue
                             } elseif {[[$box getTechLayer] getName] ne $layer} continue
-                            set tier [expr {($gap <= 200 ? 0 : ($gap <= 1000 ? 1 : 2)) + ($mine ? 0 : 3)}]
+                            set tier [expr {$gap <= 200 ? 0 : ($gap <= 1000 ? 1 : 2)}]
                             if {![dict exists $hits $marker] || [dict get $hits $marker] > $tier} { dict set hits $marker $tier }
                         }
                     }
@@ -235,7 +220,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     # held nets that block a changed net
     if {$violations > 0} {
         set count [release_for $drc $pass]
-        puts "ECO: $count held nets released after pass $pass, [dict size $::released] start nets in all"
+        puts "ECO: $count held nets released after pass $pass, [dict size $::released] in this round"
         if {[dict size $::released] > 100} { error "over 100 held nets released: the changed nets do not fit around the start's wires" }
         if {$count > 0} {
             set full_route 1

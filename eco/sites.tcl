@@ -78,9 +78,8 @@ proc sites::write_special_wires {channel nets} {
 }
 
 # Cells in `movable` are placed in their order, each as near its present origin as the rule
-# allows; with `routed` set, their pins are taken as reached, as the router has routed them.
-# conb_1 beside some cells breaks npc.2, so tie cells keep a free site on each side.
-proc sites::legalize {block wired special movable {routed 0}} {
+# allows. conb_1 beside some cells breaks npc.2, so tie cells keep a free site on each side.
+proc sites::legalize {block wired special movable} {
     set dump $::env(FLOW_DIR)/legalize.in
     set result $::env(FLOW_DIR)/legalize.out
     set channel [open $dump w]
@@ -127,7 +126,7 @@ proc sites::legalize {block wired special movable {routed 0}} {
     }
     foreach inst $movable {
         lassign [$inst getLocation] x y
-        puts $channel "cell [$inst getName] [[$inst getMaster] getName] $x $y [expr {!$routed}]"
+        puts $channel "cell [$inst getName] [[$inst getMaster] getName] $x $y"
     }
     close $channel
 

@@ -1,6 +1,6 @@
-# written by the ECO stage (eco/functional_eco.tcl): the start cells that the patch left dead
+# written by the ECO stage (eco/functional_eco.tcl): the start cells that the patch left dead, and the spare flops
 [frozen]
-reason = "the ECO sweeps the start cells that only the replaced logic of the counters and the access error read"
+reason = "the ECO sweeps the start cells that only the replaced logic of the counters and the access error read, and adds spare flops, which sit off the clock tree with their clock tied low"
 except = [
   "_056389_",
   "_056709_",
@@ -423,4 +423,28 @@ except = [
   "remap17112",
   "remap19452",
   "remap19453",
+  "spare_00_flop",
+  "spare_01_flop",
+  "spare_02_flop",
+  "spare_03_flop",
+  "spare_04_flop",
+  "spare_05_flop",
+  "spare_06_flop",
+  "spare_07_flop",
+  "spare_08_flop",
+  "spare_09_flop",
+  "spare_10_flop",
+  "spare_11_flop",
+  "spare_12_flop",
+  "spare_13_flop",
+  "spare_14_flop",
+  "spare_15_flop",
+  "spare_16_flop",
+  "spare_17_flop",
+  "spare_18_flop",
+  "spare_19_flop",
+  "spare_20_flop",
+  "spare_21_flop",
+  "spare_22_flop",
+  "spare_23_flop",
 ]
