@@ -658,3 +658,134 @@ the ECO's figures are in record 14.
        integration notes give the chip the new figures, and the item stands
        in ``signoff/pending``.
      - ``make eco-views``, record 14
+
+Release 1.3 findings
+--------------------
+
+Release 1.3 patches the same change into Release 1.1's layout again with
+every start wire that the change does not need held, and adds spare cells. The
+job was reviewed before the stage was rewritten (R14 to R20), and the work on
+it brought further faults (R21 to R26). The figures are in record 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - ``make eco-views`` compared the mean latency of Release 1.1's 408
+       link registers with that of the ECO's 440, which add the 32 ``SENT``
+       registers, so the sets differed as well as the layouts.
+     - moderate
+     - The views list each register's arrival, and the comparison matches
+       registers by name and judges the common ones, the mean within 5 ps and
+       each within 10 ps, at ss_100C_1v60 and ff_n40C_1v95.
+     - ``make eco-views``, ``make eco-views-bad``
+   * - R15
+     - Spare scan flops on no chain made the netlist check's chain trace
+       fail, which stops ``eco-checks`` and ``make signoff``.
+     - major
+     - The trace counts ``spare_*`` flops apart, and fails where a chain or a
+       scan input reaches one.
+     - ``make eco-checks``, ``make eco-chain-bad``
+   * - R16
+     - Sign-off's frozen check counts an added flop as a change of the clock
+       tree.
+     - moderate
+     - The stage lists the spare flops with the swept cells in the frozen
+       check's exceptions, with the reason, and a rebuilt entry holds the
+       committed copy equal.
+     - sign-off checks ``frozen`` and ``rebuilt``
+   * - R17
+     - Holding the wires in the first route alone would let the antenna and
+       repair rounds move neighbours again, and views or checks read from the
+       stage's own database would describe a layout that sign-off did not
+       judge.
+     - major
+     - Every routing pass of the stage runs in a session that holds the
+       start's other nets as special nets, and the final database, netlist
+       and reports are read back from the final DEF in a session of their
+       own.
+     - ``make eco-routes``, sign-off check ``frozen``
+   * - R18
+     - A new cell on a site under a held met1 wire gives a short or a pin
+       without access that no later step may clear.
+     - major
+     - New cells take only places where their obstructions and pins keep the
+       spacing from every held shape on li1 and met1 and each signal pin keeps
+       a contact point clear of held met1. A separate check reads the held
+       wires from the start DEF.
+     - ``make eco-sites``, ``make eco-sites-bad``
+   * - R19
+     - The route comparison set unlike sets side by side and would not see a
+       start net that had vanished into SPECIALNETS.
+     - moderate
+     - The comparison is on start nets, name for name against the stage's
+       lists, and fails on any change to SPECIALNETS.
+     - ``make eco-routes``, ``make eco-routes-bad``
+   * - R20
+     - The room for spares had to come out of repairs after routing, which
+       added only 325 um2 in Release 1.2.
+     - moderate
+     - Spare cells are the smallest drives, and the record gives the area by
+       step of the stage. All 24 groups fit (999,178 um2 at the stage's
+       end).
+     - record 15
+   * - R21
+     - Held wires left the configuration area without room for the patch's
+       nets: 46 router violations in the first pass, all between changed
+       nets. Keeping new cells out of bins whose tracks were half used pushed
+       repair buffers up to 240 um away, and setup at global routes fell to
+       -4.4 ns with the cell area over its goal.
+     - major
+     - No room limit on new cells. Where a violation names only changed
+       nets, the held signal net nearest it goes back to the router, never a
+       clock net or a net of the start's 200 worst paths of any scene, and
+       each such net is listed with its reason (44).
+     - ECO stage log, ``released_nets.txt``, ``make eco-routes``
+   * - R22
+     - Without timing in the routing session, global routing sent a two-pin
+       patch net round the crowded gcells, 487 um for 60 um of distance, and
+       setup read -2.445 ns after the first route.
+     - major
+     - The routing session reads the constraints and global routing weighs
+       each net by its slack (-1.317 ns after the first route).
+     - ECO stage log, record 15
+   * - R23
+     - Held like start nets in later rounds, the earlier rounds' nets left the
+       router no way through: it gave up after 1,763 violations and the
+       releases grew past 600 nets.
+     - major
+     - Later rounds give the earlier rounds' nets back to the router with
+       their wires, which it moves only to make way. Slack then moves from
+       round to round by up to 0.7 ns, so the stage keeps the round that
+       meets every margin with the most setup slack, or has the most.
+     - ECO stage log, record 15
+   * - R24
+     - Diodes from the router's own antenna cure landed under held wires,
+       and moving them reopened the route in a loop.
+     - moderate
+     - The router cures antenna violations with metal bridges alone, and
+       diodes for the rest are placed clear of held wires.
+     - ECO stage log, sign-off check ``antenna``
+   * - R25
+     - After fill, the DEF writer listed every cell's supply pins in place of
+       the start's wildcard connections, which the route comparison read as a
+       change of SPECIALNETS.
+     - minor
+     - The final DEF takes the supply nets of the layout before fill once
+       their wiring is found equal (seen failing on a copy with one strap
+       moved 10 nm).
+     - ``make eco-routes``
+   * - R26
+     - The legalizer took a cell's own routed nets for held wires, so cells
+       that had not moved were placed again and 1,755 nets went back to the
+       router in one round.
+     - moderate
+     - Only new, resized or moved cells are legalized, clear of every routed
+       net but their own.
+     - ECO stage log

@@ -162,9 +162,10 @@ proc release_for {report pass} {
         }
     }
     foreach marker [dict keys $choice] {
-        set net [lindex [dict get $choice $marker] 0]
+        lassign [dict get $choice $marker] net tier
         if {[lsearch -exact $::held $net] < 0} continue
-        release $net "it passes through a violation between changed nets in routing pass $pass"
+        set reach [lindex {0.2 1 3} $tier]
+        release $net "the nearest held net, within $reach um, to a violation between changed nets in routing pass $pass"
         incr count
     }
     return $count

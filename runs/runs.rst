@@ -51,6 +51,16 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 39    14      ECO, filled      sign-off          +0.079     0         +0.113     n/a       0     89,496  n/a
 40    14      sign-off         sign-off, whole   +0.079     0         +0.113     n/a       0     89,496  57%
 41    14      sign-off         release sign-off  +0.079     0         +0.113     n/a       0     89,496  57%
+42    15      ECO, stopped     global routes     -1.520     -25.8     +0.114     n/a       n/a   89,742  n/a
+43    15      ECO, stopped     global routes     +0.384     0         +0.114     n/a       46    89,718  n/a
+44    15      ECO, stopped     global routes     -4.362     -384.6    +0.114     n/a       n/a   89,920  n/a
+45    15      ECO, routed      extraction        -4.722     -306.7    +0.110     n/a       0     89,678  n/a
+46    15      ECO, stopped     extraction        -2.445     -94.1     +0.110     n/a       1377  89,718  n/a
+47    15      ECO, stopped     extraction        -1.858     -14.4     +0.110     n/a       0     89,726  n/a
+48    15      ECO, filled      extraction        -0.038     -0.093    +0.110     n/a       0     89,740  n/a
+49    15      ECO, stopped     extraction        -0.762     -14.2     +0.110     n/a       1763  89,725  n/a
+50    15      ECO, filled      sign-off          +0.050     0         +0.113     n/a       0     89,740  n/a
+51    15      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -89,3 +99,12 @@ timing and went over the cell area goal. Run 39 is the ECO as kept, run 40
 its whole sign-off with ``--record``, and run 41 the release sign-off of both
 configurations from a clean clone, which rebuilt run 39's layout byte for
 byte.
+
+Runs 42 to 50 are the ECO of Release 1.3 (record 15), each a run of the ECO
+stage alone from Release 1.1's final layout, with every start net that the
+change does not need held. Their numbers are attempts 1 to 9 of record 15.
+Runs 42 to 44 stopped at global routes or in the first routing session, and
+run 46 and run 49 in a later routing session, whose router violations are
+given. Run 48 is the stage before it kept the best round, and it ended on the
+same layout as run 50, the ECO as kept. Run 51 is run 50's whole sign-off
+with ``--record``.

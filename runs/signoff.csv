@@ -22,7 +22,7 @@ htb_eco,bench_dequeue_cycles_per_descriptor,2
 htb_eco,bench_enqueue_cycles_per_descriptor,2
 htb_eco,bench_output_latency_cycles,5
 htb_eco,bench_verdict_latency_cycles,7
-htb_eco,cell_area_um2,996748
+htb_eco,cell_area_um2,999178
 htb_eco,core_area_um2,6.5317e+06
 htb_eco,die_area_um2,6.64345e+06
 htb_eco,excepted_endpoints,354
@@ -30,8 +30,8 @@ htb_eco,exceptions,16
 htb_eco,hold_slack_ns,0.113291
 htb_eco,max_delays_ns,9.615
 htb_eco,period_ns,9.615
-htb_eco,power_mw,172.67
-htb_eco,setup_slack_ns,0.07863
+htb_eco,power_mw,172.711
+htb_eco,setup_slack_ns,0.049732
 htb_eco,synth_cells,74260
 htb_eco,timed_endpoints,87122
-htb_eco,wire_length_um,5.70361e+06
+htb_eco,wire_length_um,5.71132e+06

@@ -1,0 +1,224 @@
+Release 1.3: the counter-write ECO with the start's wires held, and spare cells
+===============================================================================
+
+Release 1.3 is the function of Release 1.2 (the patches in ``eco/``,
+unchanged but for the specification's note on spare flops) patched into
+Release 1.1's routed layout again, from the same start (digest
+3a25b68d...). Release 1.2's ECO let the router move wires that the patch
+never touched: 2,945 nets were routed again, the wires of 73 clock nets among
+them. Release 1.3 routes only the nets that the change needs, holds every
+other start net's wires and vias, and adds 24 groups of spare cells for later
+fixes in the metal masks alone. The stage is new:
+
+============================  ====================================================
+File                          Contents
+============================  ====================================================
+``functional_eco.tcl``        edit session: patch, sweep, buffers on read nets,
+                              spare groups, placement, repair on global routes
+``legalize.py``, ``sites.tcl``  placement of new cells clear of held wires
+``route_held.tcl``            routing session: held nets as special nets, the
+                              changed nets routed, releases, antenna cure
+``splice_def.py``             the routed nets and any diodes into the patched DEF
+``round.tcl``                 a routed round read back, extracted and repaired
+``best_round.py``             the round kept
+``finish.tcl``,               fill, and the start's supply nets kept
+``keep_supplies.py``
+``read_back.tcl``             database, netlist and reports from the final DEF
+``spare_map.tsv``             the spare map, held equal by a rebuilt entry
+============================  ====================================================
+
+The stage
+---------
+
+The edit session reads Release 1.1's ``11_eco.odb`` after the digest check and
+applies the patch as Release 1.2 did: 755 cells copied in, 421 start cells
+swept, and the 277 start nets that the patch reads put behind a buffer beside
+their drivers. It lists the nets of the start's 200 worst setup and hold paths
+in each of the four scenes (2,978 nets), which are never released. It then
+adds the spare groups, places every new cell and repairs on global routes,
+with every start cell held in size and place. The changed nets are those that
+it creates, the start nets whose pins it changes and the spares' tie nets
+(1,864); their wires are removed and the rest stay.
+
+A new cell takes only a place where its obstructions and signal pins on li1
+and met1 keep the layer's spacing (0.17 and 0.14 um) from every held shape,
+and where each signal pin keeps a contact point on a met1 track whose met1
+pad keeps 0.14 um from held met1 and from the cell's own met1
+(``eco/legalize.py``). The first version held the whole footprint clear, which
+left few places in the configuration area and moved cells up to 153 um. The
+stage then writes the patched DEF.
+
+The routing session reads that DEF with the constraints, makes every other
+net a special net with its wires and vias as special wires, which the router
+only avoids, and routes the changed nets. Where the router leaves a
+violation that names only changed nets, the held signal net nearest it on its
+layer goes back to the router, never a clock net or a net of the worst paths,
+and the pass is routed again. Antenna violations are cured with metal bridges
+and, where those do not do, with diodes placed by the same rule. A splice
+takes the routed nets and any diodes into the patched DEF, checking that
+nothing else changed, and a round session reads the result back, extracts it
+and repairs the new cells and the changed nets while setup, hold or a slew or
+load limit is short. Later rounds route the nets that the repair changed,
+with the earlier rounds' nets given back to the router with their wires.
+
+.. code-block:: text
+
+   stage eco (start, extracted): setup WNS 0.013 ns ... hold WNS 0.110 ns; 88454 cells, 990357 um2
+   ECO: 2978 nets on the start's 200 worst setup and hold paths of each scene
+   ECO: 755 cells added, 421 cells swept
+   ECO: 277 start nets feed the patch through a buffer
+   ECO: spare grid pitch 360.1 um by 363.2 um
+   ECO: 24 spare groups of 10 cells and a tie cell
+   ECO: 1296 new or changed cells legalized clear of 88447 routed nets, 6590.6 um in all, 1 over 20 rows
+   stage eco (patched, global routes): setup WNS -6.006 ns ... 89329 cells, 995734 um2
+   stage eco (patched and repaired, global routes): setup WNS 0.384 ns ... 89718 cells, 998431 um2
+   ECO: 1765 changed nets to route, 88447 start nets held as special nets
+   ECO: pass 1, 85 routing violations, 22 antenna violations
+   ECO: 38 held nets released after pass 1
+   ECO: pass 5, 0 routing violations, 0 antenna violations
+   round 0: setup -1.317 ns, hold +0.110 ns, 56 slew and load misses
+   round 1: setup -0.432 ns, hold +0.110 ns, 0 slew and load misses
+   round 2: setup -0.841 ns, hold +0.110 ns, 38 slew and load misses
+   round 3: setup -0.137 ns, hold +0.110 ns, 0 slew and load misses
+   round 4: setup -0.286 ns, hold +0.110 ns, 22 slew and load misses
+   round 5: setup -0.401 ns, hold +0.110 ns, 0 slew and load misses
+   round 6: setup -0.034 ns, hold +0.110 ns, 0 slew and load misses
+   ECO: round 6 kept
+   stage eco (patched, extracted): setup WNS -0.038 ns ... hold WNS 0.110 ns; 89740 cells, 999178 um2
+   ECO stage: 931 s
+
+Every round after the first routed clean in its first pass. The rounds do not
+converge: each repair changes 100 to 350 nets, and their new routes and the
+earlier nets moved to make way change other paths by as much again. The
+stage therefore keeps the round that meets every margin with the most setup
+slack, or else the one with the most (``eco/best_round.py``), here the sixth
+and last. The final DEF is read back in a session of its own, which writes
+``eco.odb``, ``11_eco.odb``, ``final.v`` and the reports, and sets the spare
+cells dont_touch.
+
+The stage took 931 s on 8 cores, against 104 s for Release 1.2's. The edit
+session takes about 4 minutes, the first routing session with its five passes
+and the scan of held nets for releases about 6, and each later round about
+1.5. In the CI run of the same commit, at 7 threads, the stage took 971 s and
+the flow's own stages, from the floorplan to their last stage, 185 s, so the
+ECO costs five times a run of the flow here: the routing session reads and
+holds the whole block for each pass and round.
+
+Area by step
+------------
+
+==========================================  ============  =========
+Step                                        cell area     change
+==========================================  ============  =========
+start (Release 1.1)                         990,357 um2
+patch, read buffers and spares, less the    995,734 um2   +5,377
+swept cells (spares 1,892)
+repair on global routes                     998,431 um2   +2,697
+six repair rounds after routing             999,178 um2   +747
+final                                       999,178 um2   goal 1,000,000
+==========================================  ============  =========
+
+Each spare group holds two ``inv_1``, two ``nand2_1``, two ``nor2_1``, an
+``a21oi_1``, an ``o21ai_0``, a ``mux2_1``, an ``sdfrtp_1`` (the block's scan
+flop with reset) and a ``conb_1`` tie cell, 78.8 um2. All 24 groups fit, with
+822 um2 of the goal left. Release 1.2's repairs after routing added 325 um2.
+Here the rounds added 747 um2, mostly drive strength on patch nets that detour
+round held wires.
+
+Spare cells
+-----------
+
+The groups sit on a regular grid over the standard-cell area, which is the
+core below the upper macro rows (up to y = 1,100.6 um) less the link queue
+macros' channel keep-out. The grid has 9 columns and 3 rows, pitches of
+3,240.7 / 9 = 360.1 um and 1,089.7 / 3 = 363.2 um, and 3 of its 27 points
+fall in the keep-out, which leaves 24. Each group is placed at its point as
+near as the placement rule allows; group 14's flop is 108 um from it. The
+farthest standard cell of the standard-cell area from the middle of its
+nearest group is 363 um away along and across the rows; cells in the macros'
+channels are up to 1,592 um away.
+
+The tie cell's LO output holds every spare input low, the flop's clock, data,
+scan input and scan enable included, and its HI output holds the flop's reset
+inactive. Outputs are unconnected, and the cells are named
+``spare_<group>_<cell>``. The spare flops are on no chain and off the clock
+tree. The stage lists them in the frozen check's exceptions, with the swept
+cells, since sign-off counts an added flop as a change of the clock tree, and
+sign-off's frozen check then noted 24 allowed clock tree changes. In timing
+their clock pins are tied low, so they start and end no path. The map
+(``eco/spare_map.tsv``: group, cell, master, x and y) is held equal to the
+stage's by a rebuilt entry.
+
+Routes
+------
+
+``make eco-routes`` compares every start net of the final DEF with Release
+1.1's, name for name against the stage's lists:
+
+.. code-block:: text
+
+   start nets                                 89,579
+   held, routes equal                         88,822
+   routed differently                            336
+     read                                        277
+     endpoint                                      2
+     swept                                        17
+     repair                                        0
+     released                                     40
+   released, routed as before                      4
+     pins changed, of these                      296
+   created                                     1,491
+     listed as created                         1,491
+   removed                                       421
+   routed differently, created or removed      2,248
+   routes of the start nets: as listed
+
+SPECIALNETS are unchanged and every clock net keeps its wires. The 44
+released nets are signal nets of the configuration area, each listed in
+``released_nets.txt`` with the routing pass whose violation it crossed; 4
+came back on their old routes. Sign-off's frozen check counts 2,248 nets
+routed again, the same total. ``make eco-routes-bad`` shows the comparison
+failing on a copy with one held wire moved and on one with a held net moved
+into SPECIALNETS.
+
+``make eco-sites`` reads the held wires from Release 1.1's DEF and checks every
+new cell of the final DEF against the placement rule, the rows, the other
+cells and the tie cells' free sites: 1,707 cells, 88,818 held nets, no
+failure. ``make eco-sites-bad`` shows it failing on a copy with one new cell
+moved under a held met1 wire.
+
+Attempts
+--------
+
+Each was the stage with the change named, run by hand from the same start.
+Setup is the stage's own extraction.
+
+====  ================================================  ===========================================
+No.   Change                                            Result
+====  ================================================  ===========================================
+1     new cells only where their whole footprint is     cells up to 153 um from their places; -1.520
+      clear of held li1 and met1                        ns after repair on global routes
+2     the rule on obstructions and pins                 +0.384 ns on global routes; 46 router
+                                                        violations between changed nets, none
+                                                        cleared
+3     no new cells in bins whose held met1 or met2      repair buffers up to 240 um away; -4.362 ns
+      tracks are used beyond a share                    on global routes, 1,000,014 um2
+4     at most a quarter of each bin's free area         -1.001 ns on global routes; 112 nets
+                                                        released; -4.722 ns after routing
+5     no share, releases of the held net nearest a      24 nets released; -2.445 ns after routing;
+      violation                                         the next round's router gave up (1,377
+                                                        violations, 500 releases)
+6     earlier rounds' nets routed again from their      routed clean; -2.445, -1.858 ns
+      wires in later rounds
+7     global routing weighted by slack                  44 released; rounds -1.317 to -0.034 ns,
+                                                        unsorted
+8     earlier rounds' nets held, released first         the router gave up in round 3 (1,763
+                                                        violations, 637 releases)
+9     as 7, the best round kept                         kept round 6, -0.034 ns; sign-off
+                                                        +0.050 ns
+====  ================================================  ===========================================
+
+Attempt 9 is the stage as committed. Attempts 5 and 7 differ only in global
+routing's timing: without it 24 nets were released and the patch's nets
+detoured more (55 of 1,789 were over twice their spread plus 20 um), with it
+44 nets were released and setup after the first route was 1.1 ns better.
