@@ -63,6 +63,9 @@ if {$::env(STITCH)} {
     }
     if {$chain_net eq "NULL"} { error "no scan flop on a chain" }
     set stitch [odb::dbNet_create $block spare_00_stitch]
+
+    # The ECO's read-back marks spares dont_touch, which forbids rewiring them.
+    $spare setDoNotTouch 0
     [$spare findITerm SCD] disconnect
     [$spare findITerm SCD] connect $chain_net
     [$spare findITerm Q] connect $stitch
