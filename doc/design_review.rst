@@ -665,7 +665,7 @@ Release 1.3 findings
 Release 1.3 patches the same change into Release 1.1's layout again with
 every start wire that the change does not need held, and adds spare cells. The
 job was reviewed before the stage was rewritten (R14 to R20), and the work on
-it brought further faults (R21 to R26). The figures are in record 15.
+it brought further faults (R21 to R27). The figures are in record 15.
 
 .. list-table::
    :header-rows: 1
@@ -789,3 +789,14 @@ it brought further faults (R21 to R26). The figures are in record 15.
      - Only new, resized or moved cells are legalized, clear of every routed
        net but their own.
      - ECO stage log
+   * - R27
+     - With no clock wire moved, every ``clk`` register took its clock at
+       least 20 ps later at ss_100C_1v60 (the link registers +30.7 ps on
+       average): held as special nets, the clock nets lost the tree's
+       non-default spacing in the routing session, and new wires ran beside
+       the trunk at the LEF's spacing (+9.9 fF on ``clknet_2_0_0_clk``).
+     - major
+     - None in this release. The clock shapes could be held widened by
+       their rule's spacing in the routing session. The item stands in
+       ``signoff/pending``.
+     - ``make eco-views``, record 15

@@ -197,6 +197,107 @@ clock-to-output at ss_100C_1v60 is 7.491 ns (7.375 ns), with +1.359 ns of
 slack (+1.470 ns). Every other port group moved by less than 10 ps. The
 section on timing at the ports gives the figures of Release 1.2.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 has the function of Release 1.2, patched into Release 1.1's
+routed layout again with every start wire that the change does not need held,
+and with 24 groups of spare cells. For software it is Release 1.2. Its
+outline, pins, pin order, supply straps, macros and clock tree are those of
+Release 1.1, and no clock net's wires moved.
+
+No clock net's wires moved, but the patch's new wires run beside the trunk
+of ``clk`` at the LEF's spacing where the start kept the tree's non-default
+spacing, and the added coupling slows the whole tree. Measured as in the
+table above, on the registers that both layouts hold, the delay moves as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Mean ``clk`` delay, the same registers in both layouts
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Release 1.1, 408 link registers
+     - 3.933 ns
+     - 1.447 ns
+   * - Release 1.3 (run 52), the same 408
+     - 3.964 ns
+     - 1.455 ns
+   * - change (Release 1.2: +6.5 ps and +1.8 ps)
+     - +30.7 ps
+     - +8.1 ps
+   * - Release 1.1, all 18,867 ``clk`` registers
+     - 3.920 ns
+     - 1.436 ns
+   * - Release 1.3, the same
+     - 3.951 ns
+     - 1.445 ns
+
+Every ``clk`` register is at least 20 ps later at ss_100C_1v60, and a few
+release and timer registers up to 0.18 ns; ``hclk`` moved less than 1 ps.
+With its 440 link registers, the ``SENT`` counter's included, Release 1.3's
+own mean is 3.973 ns and 1.456 ns. The chip should balance to these figures.
+``make handoff-check`` still holds the mean within 50 ps of Release 1.1's.
+
+The abstract has the same size, obstructions and pin shapes as Release 1.1's
+(274 pins). At the ports, the link inputs' setup slack through the views at
+ss_100C_1v60 is +0.167 ns (Release 1.2 +0.125 ns), the link outputs'
++1.323 ns (+1.359 ns), and the link inputs' hold slack at ff_n40C_1v95
++0.131 ns (+0.130 ns), as ``make handoff-compare`` reads the views of run 52.
+
+Spare cells
+^^^^^^^^^^^
+
+The layout holds 24 groups of spare cells for fixes in the metal masks
+alone. ``eco/spare_map.tsv`` lists every spare cell with its group, name,
+master and origin (lower left, in um, in the DEF's coordinates). Each group
+``spare_<group>_`` has these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Cell
+     - Master
+     - Tied
+   * - ``inv0``, ``inv1``
+     - ``sky130_fd_sc_hd__inv_1``
+     - input low
+   * - ``nand0``, ``nand1``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - inputs low
+   * - ``nor0``, ``nor1``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - inputs low
+   * - ``aoi``
+     - ``sky130_fd_sc_hd__a21oi_1``
+     - inputs low
+   * - ``oai``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - inputs low
+   * - ``mux``
+     - ``sky130_fd_sc_hd__mux2_1``
+     - inputs and select low
+   * - ``flop``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - clock, data, scan input and scan enable low, reset high
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - drives ``spare_<group>_lo`` (LO) and ``spare_<group>_hi`` (HI)
+
+Outputs are unconnected. A fix cuts an input from the group's ``_lo`` net
+and wires it to the new source, and wires the output to its load, all in the
+metal layers. The groups sit on a grid of 9 by 3 points, 360.1 um by
+363.2 um apart, over the standard-cell area below the upper macro rows, less
+the three points in the link queue macros' channel; no standard cell there
+lies more than 363 um from a group, along and across the rows. Cells in the
+channels between the upper macros can be up to 1,592 um away. A spare flop
+used as a register must take its clock from a leaf of the ``clk`` or
+``hclk`` tree, and its timing and the tree's skew must then be checked
+again. The spare flops are on no scan chain.
+
 Resets, modes and straps
 ------------------------
 

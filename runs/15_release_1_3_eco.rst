@@ -15,7 +15,8 @@ File                          Contents
 ============================  ====================================================
 ``functional_eco.tcl``        edit session: patch, sweep, buffers on read nets,
                               spare groups, placement, repair on global routes
-``legalize.py``, ``sites.tcl``  placement of new cells clear of held wires
+``legalize.py``,              placement of new cells clear of held wires
+``sites.tcl``
 ``route_held.tcl``            routing session: held nets as special nets, the
                               changed nets routed, releases, antenna cure
 ``splice_def.py``             the routed nets and any diodes into the patched DEF
@@ -222,3 +223,146 @@ Attempt 9 is the stage as committed. Attempts 5 and 7 differ only in global
 routing's timing: without it 24 nets were released and the patch's nets
 detoured more (55 of 1,789 were over twice their spread plus 20 um), with it
 44 nets were released and setup after the first route was 1.1 ns better.
+
+Sign-off
+--------
+
+Run 51 is ``signoff run signoff/htb_eco.toml --record -j 8`` on the stage's
+layout (2,204 s on 8 cores), which wrote the ``htb_eco`` rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       7 of 7 items passed
+         note: clock_tree: frozen.except allows 24 changes
+         note: placement: frozen.except allows 421 changes
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS htb_eco: 31 passed; not applicable: levels, faults, record
+
+===============================  ==============  ==============  ==============
+Figure                           Release 1.1     Release 1.2     Release 1.3
+===============================  ==============  ==============  ==============
+setup, func, ss_100C_1v60        +0.264 ns       +0.079 ns       +0.050 ns
+hold, ff_n40C_1v95               +0.113 ns       +0.113 ns       +0.113 ns
+setup, shift, ss_100C_1v60       +6.206 ns       +6.099 ns       +6.078 ns
+power on the workload            172.5 mW        172.7 mW        172.7 mW
+cell area                        990,357 um2     996,748 um2     999,178 um2
+cells, final                     88,454          89,496          89,740
+cells added, removed             n/a             1,448, 421      1,707, 421
+nets routed again (frozen)       n/a             2,945           2,248
+wire length                      5.59 m          5.70 m          5.71 m
+IR drop                          0.06%           0.06%           0.06%
+coverage                         100%, 100%      100%, 100%      100%, 100%
+mutants caught                   28/30, 19/20    28/30, 19/20    28/30, 19/20
+===============================  ==============  ==============  ==============
+
+The worst setup path is again a configuration read path, from
+``u_shaper.cfg_stage[2]`` to ``u_config.access_read_data[12]``. The setup
+target of the job, at least Release 1.2's +0.079 ns, is missed by 29 ps.
+None of the stage's other variants (attempts 1 to 8) reached better setup at
+the stage's own extraction than the one kept: keeping new cells where their
+whole footprint is clear (attempt 1), or out of bins whose held tracks are
+crowded (attempt 3), moved them far from their nets, and routing without
+timing (attempts 5 and 6) left the patch's nets longer. The limit is the one
+that the job sets: the configuration area's wires are held, so the patch's
+nets in it detour, and each repair round moves as much slack as it mends.
+
+Clock latency
+-------------
+
+The hand-off views now list each sink's clock arrival, and ``make eco-views``
+judges the registers that Release 1.1 and the ECO share, matched by name, on
+the parasitics of run 52 (each layout on its own sign-off extraction):
+
+=====================================  =========  ================  ==============
+Registers in both layouts              count      ss_100C_1v60      ff_n40C_1v95
+=====================================  =========  ================  ==============
+link registers, mean (worst)           408        +30.7 (+177.1)    +8.1 (+47.7)
+link registers over 10 ps                         408               18
+every ``clk`` register, mean           18,867     +31.1             +8.2
+``clk`` registers over 10 ps                      18,867            1,576
+``hclk`` registers, mean               92         +0.3              +0.1
+Release 1.2, link registers, mean      408        +6.5              +1.8
+=====================================  =========  ================  ==============
+
+Release 1.1 has 408 link registers: the 409th instance that the link ports
+reach is the ``SENT`` counter's clock gate, a latch, which the views do not
+count. Record 14's "409 link registers" counted that gate. Release 1.3's own
+link registers, with the 32 of ``SENT``, are 440 (mean 3.973 ns at
+ss_100C_1v60, reported and not judged).
+
+The target is missed, and by more than in Release 1.2, although no clock
+wire moved. 670 of the 3,023 clock nets carry more capacitance in sign-off's
+extraction, up to +27 fF (``clknet_9_22__f_clk``), and the level-2 trunk net
+``clknet_2_0_0_clk`` +9.9 fF, which is on the way to most of the tree. The
+routing session holds the clock nets as special nets, and special wires
+carry no non-default rule, so the router ran new wires beside the trunk at
+the LEF's spacing (met1 0.14 um) where the tree's rule keeps 0.40 um, and
+round other clock nets at no added spacing. Release 1.2's router moved 73
+clock nets but kept the rule on them. Giving each held clock net's shapes
+its rule's spacing, or a track, in the routing session would address it; it
+was found after the release run and was not tried. This is the fourth
+attempt at the target, after the three of record 14.
+
+Paths
+-----
+
+``make eco-paths`` on the parasitics of run 52: 6 of the 20 worst setup and
+hold paths (25 of 200) moved by more than 20 ps, each with a patch cell, a
+changed net or a changed neighbour wire on it, and none without a cause. The
+worst setup paths are the configuration read paths, which lost 0.488 ns
+(``access_read_data[12]``, +0.538 to +0.050 ns) and 0.449 ns
+(``access_read_data[10]``) against Release 1.1, beside the changed wires of
+``net6741`` (swept, 323 um), ``eco__043278_`` (created) and ``net5833``
+(read), the second also through ``u_config.state[0]``, which the patch loads.
+Release 1.2 kept +0.079 ns on the same paths, so they are 29 ps worse. Hold
+moved by at most 9 ps.
+
+Release sign-off
+----------------
+
+Run 52 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``6700b5a`` with an empty build folder, 5,156 s on 8 cores. It
+rebuilt Release 1.1's final DEF (3a25b68d...) and the ECO's (fd664722...) byte
+for byte, the ECO's stage taking 882 s, and CI's clean rebuild at 7 threads
+gave the same ECO DEF.
+
+.. code-block:: text
+
+   SIGNOFF PASS htb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  rebuilt      2 of 2 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS htb_eco: 32 passed; not applicable: levels, faults
+   routes of the start nets: as listed
+   new cells clear of the held wires and on free sites: yes
+   eco-views: 8 misses
+   paths outside the patch moved by more than 20 ps without a cause found: 0
+
+The own checks passed on both layouts: scan shift through the nine chains
+(``spare flops: 24, off every chain`` on the ECO), the four-state reset
+simulation on the copy's RTL and the patched netlist, equivalence with the
+copy's RTL (EQUIVALENT), the withdrawn macro and the macro input slew. The
+hand-off views met the port budgets and read at most 8 ps more slack than
+the block's own timing. ``make eco-views`` failed on the clock delay above, so the make
+call ended with that error.
+
+CI of ``6700b5a`` (3,254 s on 7 cores, beside run 52) passed 23 steps and
+failed one: the bad copy for the chain trace, a spare flop stitched into a
+chain, could not be built, because the read-back sets the spares
+dont_touch. Commit ``2d087db`` clears it on that one flop in the test and
+changes nothing that the layout or sign-off reads.
+CI of commit ``2d087db``, a fresh clone with an empty home folder on 7 cores,
+then passed all 24 steps in 3,120 s.
+
+Not checked
+-----------
+
+* Whether the 44 released nets are the fewest that would do: each is the
+  nearest held net to a violation, and a pass releases one for each.
+* The latency fix above, and a stage whose rounds converge.
+* The copy's mutant survivors against the release's, as for Release 1.2.

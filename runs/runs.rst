@@ -7,9 +7,9 @@ route's, in tracks over the adjusted capacity after repair. DRC counts the route
 The kit's deck found none on run 8. Cells leave out taps, fill and the
 macros. Utilization counts cells, taps and macros over the core.
 
-====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
+====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   Cells   Util.
-====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
+====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 1     01      placement        placement, LEF    +0.181     0         n/a        n/a       n/a   81,070  56%
 2     01      placement        placement         -0.591     -12.9     n/a        n/a       n/a   85,265  56%
 3     02      global route     global route      +0.225     0         +0.114     3839      n/a   n/a     n/a
@@ -61,7 +61,8 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 49    15      ECO, stopped     extraction        -0.762     -14.2     +0.110     n/a       1763  89,725  n/a
 50    15      ECO, filled      sign-off          +0.050     0         +0.113     n/a       0     89,740  n/a
 51    15      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
-====  ======  ===============  ================  =========  ========  =========  ========  ====  ======  =====
+52    15      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
+====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
 blockage of record 05, and run 8 also has the smaller layer adjustments. "Placement, LEF" is
@@ -107,4 +108,5 @@ Runs 42 to 44 stopped at global routes or in the first routing session, and
 run 46 and run 49 in a later routing session, whose router violations are
 given. Run 48 is the stage before it kept the best round, and it ended on the
 same layout as run 50, the ECO as kept. Run 51 is run 50's whole sign-off
-with ``--record``.
+with ``--record``, and run 52 the release sign-off of both configurations from
+a clean clone, which rebuilt run 50's layout byte for byte.
