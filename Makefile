@@ -165,7 +165,8 @@ $(SIGNOFF_SPEF) &: | $(ECO_FLOW_DIR)/eco.odb $(ECO_FLOW_DIR)/final.gds
 $(RELEASE_SPEF) &: | $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds
 	$(PIN) signoff run signoff/htb.toml --only parasitics -D build=$(BUILD) --out $(RELEASE_SIGNOFF_OUT) -j $(THREADS)
 
-# $(1) views folder, $(2) flow folder of the layout, $(3) its sign-off run
+# $(1) views folder, $(2) flow folder of the layout, $(3) its sign-off run; the parasitics and the
+# GDS are linked, not copied, where the file system allows (about 460 MB less)
 define handoff_views
 @recorded=$$(grep -so '"$(2)/final\.def": *"[0-9a-f]*"' $(3)/report.json | grep -o '[0-9a-f]\{64\}' || true); \
   test -n "$$recorded" -a "$$recorded" = "$$(sha256sum < $(2)/final.def | cut -c1-64)" \
@@ -176,8 +177,9 @@ for mode in $(MODES); do for corner in $(CORNERS); do \
   FLOW_DIR=$(2) MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(1) PARASITICS=$(3)/parasitics $(call layout,flow/handoff.tcl) > $$log 2>&1 \
     || { tail -20 $$log; exit 1; }; \
 done; done
-for spef in $(addprefix $(3)/parasitics/,$(SPEF_NAMES)); do cp $$spef $(1)/htb_$$(basename $$spef); done
-cp $(2)/final.gds $(1)/htb.gds
+for spef in $(addprefix $(3)/parasitics/,$(SPEF_NAMES)); do ln -f $$spef $(1)/htb_$$(basename $$spef) 2> /dev/null \
+  || cp $$spef $(1)/htb_$$(basename $$spef); done
+ln -f $(2)/final.gds $(1)/htb.gds 2> /dev/null || cp $(2)/final.gds $(1)/htb.gds
 cat $(1)/htb_clock_latency.rpt
 ls $(1)/htb* > $(1)/done
 endef
@@ -322,17 +324,21 @@ eco-start: $(FLOW_DIR)/final.def
 # every other net is held, then splices their wiring into the edited layout. Each round reads
 # that layout back and repairs it for another routing pass while a margin is short, and the
 # round kept is filled. The lists of each round are kept, and the kept round's become the
-# stage's.
+# stage's. Each layout of a round goes once the next step has read it (a round writes about
+# 600 MB); ECO_KEEP_ROUNDS=1 keeps them.
 ECO_LISTS = changed_nets.txt route_nets.tcl released_nets.txt
+ECO_KEEP_ROUNDS ?= 0
 $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	$(check_start)
 	rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	cp $(FLOW_DIR)/11_eco.odb $(ECO_FLOW_DIR)/start.odb
 	touch $(ECO_FLOW_DIR)/reports/released_nets.txt
-	start=$$(date +%s); export FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco; \
+	start=$$(date +%s); export FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco ECO_KEEP_ROUNDS=$(ECO_KEEP_ROUNDS); \
 	reports=$(ECO_FLOW_DIR)/reports; \
 	run() { log=$(ECO_FLOW_DIR)/logs/$$1.log; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; \
+	drop() { test "$(ECO_KEEP_ROUNDS)" = 1 || for name in "$$@"; do rm -f $(ECO_FLOW_DIR)/$$name; done; }; \
 	run eco_edit $(call layout,eco/functional_eco.tcl); \
+	drop start.odb; \
 	round=0; \
 	while :; do \
 	  ROUTE_IN=$(ECO_FLOW_DIR)/patched_$$round.def ROUTE_OUT=$(ECO_FLOW_DIR)/routed_$$round.def \
@@ -340,6 +346,7 @@ $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	  for list in $(ECO_LISTS); do cp $$reports/$$list $$reports/$$round.$$list; done; \
 	  run eco_splice_$$round python3 eco/splice_def.py $(ECO_FLOW_DIR)/patched_$$round.def $(ECO_FLOW_DIR)/routed_$$round.def \
 	    $$reports/changed_nets.txt $$reports/released_nets.txt $(ECO_FLOW_DIR)/spliced_$$round.def $$reports/routed_$$round.txt; \
+	  drop patched_$$round.def routed_$$round.def; \
 	  ROUND=$$round ROUND_IN=$(ECO_FLOW_DIR)/spliced_$$round.def run eco_round_$$round $(call layout,eco/round.tcl); \
 	  test -f $(ECO_FLOW_DIR)/patched_$$((round + 1)).def || break; \
 	  round=$$((round + 1)); \
@@ -347,9 +354,13 @@ $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	best=$$(python3 eco/best_round.py $$reports 2> $(ECO_FLOW_DIR)/logs/eco_rounds.log); \
 	echo "ECO: round $$best kept" >> $(ECO_FLOW_DIR)/logs/eco_rounds.log; \
 	for list in $(ECO_LISTS); do cp $$reports/$$best.$$list $$reports/$$list; done; \
+	for spliced in $(ECO_FLOW_DIR)/spliced_*.def; do \
+	  test $$spliced = $(ECO_FLOW_DIR)/spliced_$$best.def || drop $$(basename $$spliced); \
+	done; \
 	FINISH_IN=$(ECO_FLOW_DIR)/spliced_$$best.def run eco_finish $(call layout,eco/finish.tcl); \
 	run eco_supplies python3 eco/keep_supplies.py $(ECO_FLOW_DIR)/filled.def $(ECO_FLOW_DIR)/spliced_$$best.def \
 	  $(ECO_FLOW_DIR)/final.def; \
+	drop filled.def spliced_$$best.def legalize.in; \
 	run eco_read_back $(call layout,eco/read_back.tcl); \
 	echo "ECO stage: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/logs/eco.log
 	grep -hE "^(ECO|stage|spliced|round)" $(ECO_FLOW_DIR)/logs/eco_edit.log $(ECO_FLOW_DIR)/logs/eco_route_*.log \

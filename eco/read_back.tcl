@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-extract eco
+# the final layout's parasitics stay: the macro slew check reads them
+extract eco 1
 report_scenes
 report_stage "patched, extracted"
 foreach corner {slow fast} check {max min} {

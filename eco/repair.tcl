@@ -141,13 +141,16 @@ proc repair_patch {setup_margin} {
     touch_changed $before repair
 }
 
-# parasitics from the extraction rules, slow scenes with the maximum rules as sign-off does
+# parasitics from the extraction rules, slow scenes with the maximum rules as sign-off does; the
+# files go once read (each pair is about 340 MB), unless KEEP asks for them or ECO_KEEP_ROUNDS=1
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract {name} {
+proc extract {name {keep 0}} {
+    if {[info exists ::env(ECO_KEEP_ROUNDS)] && $::env(ECO_KEEP_ROUNDS) == 1} { set keep 1 }
     foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
         write_spef $::env(FLOW_DIR)/${name}_$corner.spef
         foreach mode {func shift} { read_spef -corner ${mode}_$corner $::env(FLOW_DIR)/${name}_$corner.spef }
+        if {!$keep} { file delete $::env(FLOW_DIR)/${name}_$corner.spef }
     }
 }
 
