@@ -309,8 +309,16 @@ $(ECO_DIR)/patch/patch.tcl: $(STAMPS)/eco_patch.sum
 
 eco: $(ECO_FLOW_DIR)/eco.odb
 ECO_STAGE_SCRIPTS = eco/functional_eco.tcl eco/repair.tcl eco/sites.tcl eco/legalize.py eco/route_held.tcl eco/splice_def.py \
-	eco/round.tcl eco/best_round.py eco/finish.tcl eco/keep_supplies.py eco/read_back.tcl
-$(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl $(ECO_STAGE_SCRIPTS) eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
+	eco/round.tcl eco/keep_out.tcl eco/keep_out.py eco/best_round.py eco/finish.tcl eco/keep_supplies.py eco/read_back.tcl
+# ECO_KEEP_OUT=1 gives the routing session keep-out rings around the held trunk wires (off in the
+# release); the stage is redone when it changes.
+ECO_KEEP_OUT ?= 0
+ECO_OPTIONS = $(ECO_DIR)/options.txt
+$(ECO_OPTIONS): FORCE
+	@mkdir -p $(@D)
+	@echo "ECO_KEEP_OUT=$(ECO_KEEP_OUT)" > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+$(eval $(call content,eco_stage,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.def $(ECO_DIR)/patch/patch.tcl $(ECO_STAGE_SCRIPTS) $(ECO_OPTIONS) eco/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
 define check_start
 @digest=$$(sha256sum < $(FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(ECO_START_DIGEST)" \
   || { echo "the start $(FLOW_DIR)/final.def has digest $$digest, not Release 1.1's $(ECO_START_DIGEST)"; exit 1; }
@@ -333,7 +341,7 @@ $(ECO_FLOW_DIR)/eco.odb: $(STAMPS)/eco_stage.sum
 	rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	cp $(FLOW_DIR)/11_eco.odb $(ECO_FLOW_DIR)/start.odb
 	touch $(ECO_FLOW_DIR)/reports/released_nets.txt
-	start=$$(date +%s); export FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco ECO_KEEP_ROUNDS=$(ECO_KEEP_ROUNDS); \
+	start=$$(date +%s); export FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) STAGE=eco ECO_KEEP_ROUNDS=$(ECO_KEEP_ROUNDS) ECO_KEEP_OUT=$(ECO_KEEP_OUT); \
 	reports=$(ECO_FLOW_DIR)/reports; \
 	run() { log=$(ECO_FLOW_DIR)/logs/$$1.log; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; \
 	drop() { test "$(ECO_KEEP_ROUNDS)" = 1 || for name in "$$@"; do rm -f $(ECO_FLOW_DIR)/$$name; done; }; \

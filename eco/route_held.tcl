@@ -45,6 +45,15 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend held $net
 }
+# With ECO_KEEP_OUT=1, rings of blockage keep new wires at the tree's non-default spacing from the
+# held clock wires that carry it (eco/keep_out.tcl). Off in the release: with it, the repair
+# rounds diverged (record 15, attempt 10).
+set blockages {}
+if {[info exists ::env(ECO_KEEP_OUT)] && $::env(ECO_KEEP_OUT) == 1} {
+    source eco/keep_out.tcl
+    set blockages [keep_out_rings]
+}
+
 set routed 0
 foreach name $route_nets {
     set net [$block findNet $name]
@@ -253,7 +262,8 @@ set channel [open $::env(FLOW_DIR)/reports/diodes.txt w]
 puts $channel [join $diodes \n]
 close $channel
 
-# The held nets leave as unrouted nets, which the splice passes over.
+# The held nets leave as unrouted nets, which the splice passes over, and the blockages go.
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 foreach net $held {
     foreach special [$net getSWires] { odb::dbSWire_destroy $special }
     $net clearSpecial
