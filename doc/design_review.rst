@@ -665,7 +665,7 @@ Release 1.3 findings
 Release 1.3 patches the same change into Release 1.1's layout again with
 every start wire that the change does not need held, and adds spare cells. The
 job was reviewed before the stage was rewritten (R14 to R20), and the work on
-it brought further faults (R21 to R27). The figures are in record 15.
+it brought further faults (R21 to R28). The figures are in record 15.
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +796,23 @@ it brought further faults (R21 to R27). The figures are in record 15.
        non-default spacing in the routing session, and new wires ran beside
        the trunk at the LEF's spacing (+9.9 fF on ``clknet_2_0_0_clk``).
      - major
-     - None in this release. The clock shapes could be held widened by
-       their rule's spacing in the routing session. The item stands in
-       ``signoff/pending``.
-     - ``make eco-views``, record 15
+     - None in this release. Attempt 10 of record 15 (``ECO_KEEP_OUT=1``)
+       gives the held wires of the 26 nets that carry the rule a ring of
+       blockage out to the rule's spacing: the trunk kept its capacitance
+       within 0.4 fF at the stage's extraction, but the repair rounds
+       diverged and the stage stopped on the limit of 100 released nets. The
+       item stands in ``signoff/pending``.
+     - ``make eco-views``, record 15 (run 53)
+   * - R28
+     - CI of the release stopped on the project's runner after 2,147 s with
+       no space left on the device: the ECO stage kept every round's DEFs and
+       both corners' parasitics (6.3 GB), and the build had reached about
+       9.6 GB when round 6's parasitics were written.
+     - major
+     - The stage removes each of a round's files once the next step has read
+       it and keeps only the final layout's parasitics (peak 1.0 GB, same
+       final DEF); the hand-off folder links sign-off's files; CI removes the
+       large files of finished sign-off runs and bad copies that no later
+       step reads, and prints the build's size after each step (at most
+       6,453 MB).
+     - CI of commit ``052343b``, record 15

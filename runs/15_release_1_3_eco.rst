@@ -217,9 +217,14 @@ No.   Change                                            Result
                                                         violations, 637 releases)
 9     as 7, the best round kept                         kept round 6, -0.034 ns; sign-off
                                                         +0.050 ns
+10    as 9, with keep-out rings to the tree's rule      trunk nets within 0.4 fF of the start;
+      round the held wires of the 26 trunk nets         rounds -3.100, -0.399 ns; round 1's repair
+      (``ECO_KEEP_OUT=1``)                              added 653 buffers, and round 2's route
+                                                        needed 328 releases, so the stage stopped
 ====  ================================================  ===========================================
 
-Attempt 9 is the stage as committed. Attempts 5 and 7 differ only in global
+Attempt 9 is the stage of the release. Attempt 10 came after the release
+run, and is described under clock latency below. Attempts 5 and 7 differ only in global
 routing's timing: without it 24 nets were released and the patch's nets
 detoured more (55 of 1,789 were over twice their spread plus 20 um), with it
 44 nets were released and setup after the first route was 1.1 ns better.
@@ -303,10 +308,37 @@ routing session holds the clock nets as special nets, and special wires
 carry no non-default rule, so the router ran new wires beside the trunk at
 the LEF's spacing (met1 0.14 um) where the tree's rule keeps 0.40 um, and
 round other clock nets at no added spacing. Release 1.2's router moved 73
-clock nets but kept the rule on them. Giving each held clock net's shapes
-its rule's spacing, or a track, in the routing session would address it; it
-was found after the release run and was not tried. This is the fourth
-attempt at the target, after the three of record 14.
+clock nets but kept the rule on them. This is the fourth attempt at the
+target, after the three of record 14.
+
+Attempt 10 (run 53, ``make eco ECO_KEEP_OUT=1``, 7 threads) is the fifth. The
+routing session gives each held wire of the 26 clock nets that carry the
+rule, from the root to level 6, a ring of blockage out to the rule's spacing
+on met1 to met4, less every fixed shape grown by its layer's spacing
+(special wires and vias, the block's pins, and the pins and obstructions of
+cells near a ring), so that the router lays no new wire nearer than the rule
+allows and reports no short against a shape that it cannot move
+(``eco/keep_out.tcl``, ``eco/keep_out.py``): 1,667 rectangles. Two tries
+before it were stopped by the router and are not numbered: rings round every
+held clock wire (a track on met2 to met4 for those without the rule) not cut
+clear of fixed shapes gave 183,456 violations, 176,894 of them between held
+wires and rings; rings cut clear of wires but not of the block's pins left 5
+against the ``hclk`` pin. With
+the rings, the first route was as hard as without (75 router violations
+against 85, 40 nets released against 44), and at the stage's extraction
+each of the 26 trunk nets kept its capacitance within 0.4 fF of the start's,
+where the stage of the release adds +11.3 fF to ``clknet_2_0_0_clk``; the
+leaf nets beside the patch gained as much as without the rings (up to
++26.5 fF on ``clknet_9_22__f_clk``), since no rule spaces them. The rounds
+then went otherwise: the first route read -3.100 ns, where the net of a read
+buffer took a detour to 0.12 pF, round 1 -0.399 ns (46 failing endpoints),
+and round 1's repair inserted 653 buffers and resized 602 cells (the stage
+of the release: 46 resized at the same round), whose 1,651 nets needed 328
+releases in round 2, over the stage's limit of 100, so the stage stopped with
+no layout and no sign-off. The rings therefore stay an option, off, and the
+release keeps the stage without them; with the option off the stage writes
+the same final DEF (fd664722...). What stops the fix is the repair rounds'
+divergence, not the rings.
 
 Paths
 -----
@@ -359,10 +391,51 @@ changes nothing that the layout or sign-off reads.
 CI of commit ``2d087db``, a fresh clone with an empty home folder on 7 cores,
 then passed all 24 steps in 3,120 s.
 
+CI on the project's runner, and the release run again
+-----------------------------------------------------
+
+CI of the commit titled "Release 1.3" (``e4d76e7``) stopped on the project's
+runner after 2,147 s with no space left on the device, when the ECO stage
+wrote round 6's parasitics; the steps after it could not make their folders.
+The stage kept each round's patched, routed and spliced DEF and both
+corners' parasitics, 6.3 GB at its end, and the build of a local CI run of
+commit ``2d087db``, whose scripts are the same, held 9.6 GB at the same point
+and 13.9 GB at the end. Commit
+``052343b``:
+
+* the stage removes each file of a round once the next step has read it
+  (the start's database after the edit session, the patched and routed DEFs
+  after the splice, each extraction after it is read, the spliced DEFs of
+  the rounds not kept and the filled DEF after the final DEF is written);
+  ``ECO_KEEP_ROUNDS=1`` keeps them. The final layout's parasitics stay, as
+  the macro slew check reads them;
+* the hand-off folder links sign-off's parasitics and the GDS instead of
+  copying them, where the file system allows;
+* CI removes the files over 20 MB of the sign-off runs and bad copies that
+  no later step reads, and prints the build's size after each step.
+
+Run on main's build, the stage peaked at 1.0 GB and wrote the same final DEF
+(fd664722...) in 915 s. CI of ``052343b``, a fresh clone with an empty home
+folder on 7 cores beside run 54, passed all 24 steps in 3,183 s with the
+build at most 6,453 MB (3,135 MB when the ECO stage began, 5,454 MB at the
+end).
+
+Run 54 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``052343b`` with an empty build folder, 5,392 s on 8 cores, beside CI of ``052343b`` and of ``c55a701``. It rebuilt
+Release 1.1's final DEF (3a25b68d...) and the ECO's (fd664722...) byte for
+byte, the ECO's stage taking 824 s, and gave what run 52 gave: SIGNOFF PASS
+``htb`` with 30 checks and ``htb_eco`` with 32 (frozen 7 of 7, rebuilt 2 of
+2, record 20 of 20 on both), the own checks passed on both layouts, the route
+comparison, the site check, the hand-off views (the parasitics now linked)
+and the paths passed, and ``make eco-views`` failed with the same figures as
+above, so the make call ended with that error.
+
 Not checked
 -----------
 
 * Whether the 44 released nets are the fewest that would do: each is the
   nearest held net to a violation, and a pass releases one for each.
-* The latency fix above, and a stage whose rounds converge.
+* The latency fix above on a layout: attempt 10 stopped before one was
+  written, so its effect on the registers' clock delay was not measured.
+* A stage whose repair rounds converge.
 * The copy's mutant survivors against the release's, as for Release 1.2.

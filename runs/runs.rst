@@ -62,6 +62,8 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 50    15      ECO, filled      sign-off          +0.050     0         +0.113     n/a       0     89,740  n/a
 51    15      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 52    15      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
+53    15      ECO, stopped     extraction        -0.399     -6.692    +0.110     n/a       1545  89,727  n/a
+54    15      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -110,3 +112,8 @@ given. Run 48 is the stage before it kept the best round, and it ended on the
 same layout as run 50, the ECO as kept. Run 51 is run 50's whole sign-off
 with ``--record``, and run 52 the release sign-off of both configurations from
 a clean clone, which rebuilt run 50's layout byte for byte.
+Run 53 is attempt 10 of record 15, the stage with keep-out rings round the
+held trunk wires, which stopped in round 2's routing session; its slack is
+round 1's. Run 54 is the release sign-off again, from a clean clone of
+commit ``052343b``, whose ECO stage removes its round files once read: it
+rebuilt run 50's layout byte for byte.
