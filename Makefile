@@ -554,6 +554,68 @@ eco-chain-bad: $(SPARE_DIR)/chain_bad.odb
 	grep -q "^spare flop .*: SCD on" $(SPARE_DIR)/chain_bad_check.log
 	@echo "the chain trace failed on a spare flop in a chain, as it must"
 
+# metal-only change on Release 1.3
+# The patches in eco/metal/ apply to the ECO copy after Release 1.2's, so that the copy holds both
+# changes and is synthesized on its own. The released files and Release 1.2's patches stay as
+# they are.
+METAL_DIR = $(BUILD)/metal
+METAL_SRC = $(METAL_DIR)/src
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
+METAL_RTL = $(patsubst %,$(METAL_SRC)/%,$(RTL))
+
+.PHONY: metal-src metal-synth metal-bench metal-mutants
+$(eval $(call content,metal_src,$(ECO_PATCHES) $(METAL_PATCHES) scripts/eco_design_paths.py $(RTL) $(wildcard tb/*.sv) $(wildcard doc/*.rst) design.json))
+metal-src: $(METAL_SRC)/done
+$(METAL_SRC)/done: $(STAMPS)/metal_src.sum
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb doc design.json $(METAL_SRC)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design_paths.py $(METAL_SRC)/design.json $(METAL_SRC)
+	cd $(METAL_SRC) && find . -type f ! -name done | sort | xargs sha256sum > done
+
+$(METAL_RTL) $(METAL_SRC)/design.json: $(METAL_SRC)/done ;
+$(eval $(call content,metal_synth,$(METAL_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KIT_DIR)/done))
+metal-synth: $(METAL_SYNTH_DIR)/htb.v
+$(METAL_SYNTH_DIR)/htb.v: $(STAMPS)/metal_synth.sum
+	rm -rf $(METAL_SYNTH_DIR) && mkdir -p $(METAL_SYNTH_DIR)
+	printf '%s\n' $(abspath $(METAL_RTL)) > $(METAL_SYNTH_DIR)/files.txt
+	$(call synthesize,$(METAL_SYNTH_DIR),$(FUNC_SDC),$(METAL_SYNTH_DIR)/files.txt) 2>&1 | tee $(METAL_SYNTH_DIR)/synth.log > /dev/null
+	sha256sum $(METAL_RTL) > $(METAL_SYNTH_DIR)/rtl.sum
+
+# the copy's bench, every run, as sign-off builds it
+METAL_BENCH_DIR = $(METAL_DIR)/bench
+metal-bench: $(METAL_SRC)/done
+	$(PIN) $(MAKE) --no-print-directory bench-verilator DESIGN_JSON=$(METAL_SRC)/design.json BENCH_DIR=$(METAL_BENCH_DIR)
+
+# The copy's bench must fail on each mutant of the paused bit and the revision, each a copy of the
+# patched RTL that differs from it in one line: the bit stuck at 0, port 7 left out of the OR, an
+# AND in place of the OR, and bit 0 of the revision left at 1. The mutants build in parallel
+# under make -j.
+METAL_MUTANT_DIR = $(METAL_DIR)/mutants
+METAL_MUTANTS = status_stuck status_port_7 status_and revision_bit_0
+PAUSED_LINE = read_value\[1\] = |pause_held;
+MUTANT_status_stuck = "s/$(PAUSED_LINE)/read_value[1] = 1'b0;/"
+MUTANT_status_port_7 = "s/$(PAUSED_LINE)/read_value[1] = |pause_held[6:0];/"
+MUTANT_status_and = "s/$(PAUSED_LINE)/read_value[1] = \&pause_held;/"
+MUTANT_revision_bit_0 = "s/DESIGN_ID = 32'h4854_4202;/DESIGN_ID = 32'h4854_4203;/"
+
+$(METAL_MUTANT_DIR)/%/verdict: $(METAL_SRC)/done tools/bench.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/design.json $(@D)/
+	sed -i $(MUTANT_$*) $(@D)/rtl/htb_config.sv
+	test "$$(diff $(METAL_SRC)/rtl/htb_config.sv $(@D)/rtl/htb_config.sv | grep -c '^[<>]')" = 2
+	sed -i 's|$(METAL_SRC)/|$(@D)/|g' $(@D)/design.json
+	$(PIN) $(MAKE) --no-print-directory bench-verilator DESIGN_JSON=$(@D)/design.json BENCH_DIR=$(@D)/bench \
+	  > $(@D)/bench.log 2>&1 || true
+	test -x $(@D)/bench/verilator/Vhtb_tb || { tail -5 $(@D)/bench/verilator.log; exit 1; }
+	{ grep "^FAIL" $(@D)/bench.log || echo "survived"; } | sed 's/^/$*: /' > $@
+
+metal-mutants: metal-bench $(addprefix $(METAL_MUTANT_DIR)/,$(addsuffix /verdict,$(METAL_MUTANTS)))
+	cat $(filter %/verdict,$^)
+	! grep -l survived $(filter %/verdict,$^)
+	@echo "metal-mutants: the bench failed on every mutant, as it must"
+
 versions:
 	$(TOOL_VERSIONS)
 
