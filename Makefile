@@ -154,14 +154,16 @@ RELEASE_SIGNOFF_OUT ?= $(BUILD)/signoff/htb
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/htb_eco
 SIGNOFF_OUT ?= $(ECO_SIGNOFF_OUT)
 HANDOFF_FLOW_DIR = $(ECO_FLOW_DIR)
+HANDOFF_STAGE = $(ECO_FLOW_DIR)/eco.odb
+SIGNOFF_CONFIG = signoff/htb_eco.toml
 PARASITICS = $(SIGNOFF_OUT)/parasitics
 SPEF_NAMES = ss_100C_1v60.spef ff_n40C_1v95.spef
 SIGNOFF_SPEF = $(addprefix $(PARASITICS)/,$(SPEF_NAMES))
 RELEASE_SPEF = $(addprefix $(RELEASE_SIGNOFF_OUT)/parasitics/,$(SPEF_NAMES))
 
 # sign-off's parasitics alone, where no sign-off run has written them
-$(SIGNOFF_SPEF) &: | $(ECO_FLOW_DIR)/eco.odb $(ECO_FLOW_DIR)/final.gds
-	$(PIN) signoff run signoff/htb_eco.toml --only parasitics -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
+$(SIGNOFF_SPEF) &: | $(HANDOFF_STAGE) $(HANDOFF_FLOW_DIR)/final.gds
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS)
 $(RELEASE_SPEF) &: | $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/final.gds
 	$(PIN) signoff run signoff/htb.toml --only parasitics -D build=$(BUILD) --out $(RELEASE_SIGNOFF_OUT) -j $(THREADS)
 
@@ -185,8 +187,8 @@ ls $(1)/htb* > $(1)/done
 endef
 
 handoff: $(HANDOFF_DIR)/done
-$(HANDOFF_DIR)/done: $(ECO_FLOW_DIR)/eco.odb $(ECO_FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SPEF)
-	$(call handoff_views,$(HANDOFF_DIR),$(ECO_FLOW_DIR),$(SIGNOFF_OUT))
+$(HANDOFF_DIR)/done: $(HANDOFF_STAGE) $(HANDOFF_FLOW_DIR)/final.gds flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SPEF)
+	$(call handoff_views,$(HANDOFF_DIR),$(HANDOFF_FLOW_DIR),$(SIGNOFF_OUT))
 
 .PHONY: release-handoff
 release-handoff: $(RELEASE_HANDOFF_DIR)/done
@@ -258,13 +260,15 @@ paths: $(HANDOFF_FLOW_DIR)/eco.odb
 	done
 
 # everything from a clean checkout and the project's own checks, then the sign-off command on
-# Release 1.1 and on its ECO, and the hand-off views of the ECO's layout, which take its
-# parasitics, with the comparisons against Release 1.1
+# Release 1.4, Release 1.1 and Release 1.3, the hand-off views of Releases 1.3 and 1.4, which take
+# their parasitics, and the comparisons of each release with the one before
 SIGNOFF_ARGS ?=
-signoff: gds picture own-checks check-withdrawn check-macro-slew eco-gds eco-picture eco-checks
+signoff: gds picture own-checks check-withdrawn check-macro-slew eco-gds eco-picture eco-checks metal-gds metal-picture metal-checks
+	signoff run signoff/htb_metal.toml $(SIGNOFF_ARGS)
 	signoff run signoff/htb.toml $(SIGNOFF_ARGS)
 	signoff run signoff/htb_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-routes eco-sites eco-views eco-paths
+	$(MAKE) --no-print-directory --keep-going handoff-compare release-handoff eco-routes eco-sites eco-views eco-paths \
+	  metal-handoff-compare metal-routes metal-layout metal-worst metal-views metal-paths
 
 # functional ECO of Release 1.1
 # The patches in eco/ apply to a copy of the project, which is synthesized on its own. The released
@@ -588,17 +592,15 @@ METAL_BENCH_DIR = $(METAL_DIR)/bench
 metal-bench: $(METAL_SRC)/done
 	$(PIN) $(MAKE) --no-print-directory bench-verilator DESIGN_JSON=$(METAL_SRC)/design.json BENCH_DIR=$(METAL_BENCH_DIR)
 
-# The copy's bench must fail on each mutant of the paused bit and the revision, each a copy of the
-# patched RTL that differs from it in one line: the bit stuck at 0, port 7 left out of the OR, an
-# AND in place of the OR, and bit 0 of the revision left at 1. The mutants build in parallel
-# under make -j.
+# The copy's bench must fail on each mutant of the revision and of STATUS, each a copy of the
+# patched RTL that differs from it in one line: the revision left at 0x01, bit 0 of it left at 1,
+# bit 1 of it left at 0, and STATUS[1] stuck at 1. The mutants build in parallel under make -j.
 METAL_MUTANT_DIR = $(METAL_DIR)/mutants
-METAL_MUTANTS = status_stuck status_port_7 status_and revision_bit_0
-PAUSED_LINE = read_value\[1\] = |pause_held;
-MUTANT_status_stuck = "s/$(PAUSED_LINE)/read_value[1] = 1'b0;/"
-MUTANT_status_port_7 = "s/$(PAUSED_LINE)/read_value[1] = |pause_held[6:0];/"
-MUTANT_status_and = "s/$(PAUSED_LINE)/read_value[1] = \&pause_held;/"
+METAL_MUTANTS = revision_old revision_bit_0 revision_bit_1 status_bit_1
+MUTANT_revision_old = "s/DESIGN_ID = 32'h4854_4202;/DESIGN_ID = 32'h4854_4201;/"
 MUTANT_revision_bit_0 = "s/DESIGN_ID = 32'h4854_4202;/DESIGN_ID = 32'h4854_4203;/"
+MUTANT_revision_bit_1 = "s/DESIGN_ID = 32'h4854_4202;/DESIGN_ID = 32'h4854_4200;/"
+MUTANT_status_bit_1 = "s/read_value\[0\] = core_ready;/read_value[1:0] = {1'b1, core_ready};/"
 
 $(METAL_MUTANT_DIR)/%/verdict: $(METAL_SRC)/done tools/bench.mk
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -615,6 +617,185 @@ metal-mutants: metal-bench $(addprefix $(METAL_MUTANT_DIR)/,$(addsuffix /verdict
 	cat $(filter %/verdict,$^)
 	! grep -l survived $(filter %/verdict,$^)
 	@echo "metal-mutants: the bench failed on every mutant, as it must"
+
+# Release 1.4 in the metal masks alone, on Release 1.3's final layout and its spare cells
+# eco/metal/change.tcl names every pin that moves. The edit session refuses a changed start net
+# on the start's worst paths or on a clock, and any cell added, removed, resized or moved; the
+# routing session of the functional ECO routes the changed nets alone, with keep-out rings round
+# the held trunk wires. METAL_CHANGE names another change, such as those in eco/metal/attempts.
+METAL_FLOW_DIR = $(METAL_DIR)/flow
+METAL_CHANGE ?= eco/metal/change.tcl
+METAL_START_DIGEST = $(shell cat eco/metal/start.sha256)
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/htb_metal
+METAL_HANDOFF_DIR = $(BUILD)/handoff-1.4
+METAL_STAGE_SCRIPTS = eco/metal/feasibility.py eco/def_nets.py eco/metal/edit.tcl eco/metal/slack.tcl eco/metal/read_back.tcl eco/repair.tcl eco/sites.tcl eco/route_held.tcl \
+	eco/keep_out.tcl eco/keep_out.py eco/splice_def.py
+
+.PHONY: metal metal-start metal-gds metal-picture metal-layout metal-layout-bad metal-tap-bad metal-routes \
+	metal-routes-bad metal-paths metal-views metal-checks metal-handoff metal-handoff-compare
+$(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/eco.odb ;
+$(eval $(call content,metal_stage,$(ECO_FLOW_DIR)/final.def $(METAL_CHANGE) $(METAL_STAGE_SCRIPTS) eco/metal/start.sha256 \
+	flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
+define check_metal_start
+@digest=$$(sha256sum < $(ECO_FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(METAL_START_DIGEST)" \
+  || { echo "the start $(ECO_FLOW_DIR)/final.def has digest $$digest, not Release 1.3's $(METAL_START_DIGEST)"; exit 1; }
+endef
+
+metal-start: $(ECO_FLOW_DIR)/final.def
+	$(check_metal_start)
+	@echo "the start $(ECO_FLOW_DIR)/final.def is Release 1.3's"
+
+metal: $(METAL_FLOW_DIR)/metal.odb
+$(METAL_FLOW_DIR)/metal.odb: $(STAMPS)/metal_stage.sum
+	$(check_metal_start)
+	rm -rf $(METAL_FLOW_DIR) && mkdir -p $(METAL_FLOW_DIR)/logs $(METAL_FLOW_DIR)/reports
+	start=$$(date +%s); export FLOW_DIR=$(METAL_FLOW_DIR) START_DEF=$(ECO_FLOW_DIR)/final.def METAL_CHANGE=$(METAL_CHANGE) \
+	  STAGE=metal ECO_KEEP_OUT=1; \
+	run() { log=$(METAL_FLOW_DIR)/logs/$$1.log; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; \
+	run feasibility env PYTHONPATH=eco python3 eco/metal/feasibility.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/reports/spares.tsv \
+	  $(METAL_CHANGE) $(CELL_LIB) $(METAL_FLOW_DIR)/reports/feasibility.tsv; \
+	run edit $(call layout,eco/metal/edit.tcl); \
+	ROUTE_IN=$(METAL_FLOW_DIR)/patched.def ROUTE_OUT=$(METAL_FLOW_DIR)/routed.def run route $(call layout,eco/route_held.tcl); \
+	if grep -q . $(METAL_FLOW_DIR)/reports/diodes.txt; then echo "the routing session placed diodes: $$(cat $(METAL_FLOW_DIR)/reports/diodes.txt)"; exit 1; fi; \
+	run splice python3 eco/splice_def.py $(METAL_FLOW_DIR)/patched.def $(METAL_FLOW_DIR)/routed.def \
+	  $(METAL_FLOW_DIR)/reports/changed_nets.txt $(METAL_FLOW_DIR)/reports/released_nets.txt $(METAL_FLOW_DIR)/final.def \
+	  $(METAL_FLOW_DIR)/reports/routed.txt; \
+	rm -f $(METAL_FLOW_DIR)/patched.def $(METAL_FLOW_DIR)/routed.def $(METAL_FLOW_DIR)/keep_out.in $(METAL_FLOW_DIR)/keep_out.out; \
+	run read_back $(call layout,eco/metal/read_back.tcl); \
+	ln -f $(METAL_FLOW_DIR)/metal.odb $(METAL_FLOW_DIR)/11_eco.odb; \
+	echo "metal stage: $$(( $$(date +%s) - start )) s" | tee $(METAL_FLOW_DIR)/logs/metal.log
+	grep -hE "^(change:.*(nets|spare)|ECO|spliced|stage)" $(METAL_FLOW_DIR)/logs/edit.log $(METAL_FLOW_DIR)/logs/route.log \
+	  $(METAL_FLOW_DIR)/logs/splice.log $(METAL_FLOW_DIR)/logs/read_back.log | tee -a $(METAL_FLOW_DIR)/logs/metal.log
+
+metal-gds: $(METAL_FLOW_DIR)/final.gds
+$(METAL_FLOW_DIR)/final.gds: $(METAL_FLOW_DIR)/metal.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd layout_def=$(METAL_FLOW_DIR)/final.def -rd out=$@ \
+		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+		2>&1 | tee $(METAL_FLOW_DIR)/logs/gds.log | tail -1
+
+# the layout with the used spares marked, on Release 1.3's spare groups
+metal-picture: $(METAL_FLOW_DIR)/final.png
+$(METAL_FLOW_DIR)/final.png: $(METAL_FLOW_DIR)/final.gds eco/picture.py
+	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(METAL_FLOW_DIR)/reports/patch_cells.txt \
+	  -rd spare_map=$(ECO_FLOW_DIR)/reports/spares.tsv -rd out=$@ -rd width=900 \
+	  2>&1 | tee $(METAL_FLOW_DIR)/logs/picture.log | tail -1
+
+# every start cell, fill included, in its place, no li1 wire and nothing on via4 or met5 changed,
+# and the masks that the change touches
+METAL_LAYOUT_DIR = $(METAL_DIR)/layout
+check_metal_layout = $(PIN) env PYTHONPATH=eco python3 eco/metal/check_layout.py $(ECO_FLOW_DIR)/final.def $(1) \
+  $(METAL_FLOW_DIR)/reports $(2) $(SITE_LEFS)
+metal-layout: $(METAL_FLOW_DIR)/metal.odb eco/metal/check_layout.py
+	$(call check_metal_layout,$(METAL_FLOW_DIR)/final.def,$(METAL_LAYOUT_DIR))
+
+# The check must fail with exit 1 on a copy with one start cell moved a site.
+metal-layout-bad: $(METAL_FLOW_DIR)/metal.odb eco/metal/check_layout.py
+	rm -rf $(METAL_LAYOUT_DIR)-bad && mkdir -p $(METAL_LAYOUT_DIR)-bad
+	awk '/^COMPONENTS / { cells = 1 } cells && !done && /_093466_ .* PLACED \( [0-9]+ / { \
+	  match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); sub(/PLACED \( [0-9]+/, "PLACED ( " x + 460); done = 1 } { print }' \
+	  $(METAL_FLOW_DIR)/final.def > $(METAL_LAYOUT_DIR)-bad/moved.def
+	@status=0; $(call check_metal_layout,$(METAL_LAYOUT_DIR)-bad/moved.def,$(METAL_LAYOUT_DIR)-bad) \
+	  > $(METAL_LAYOUT_DIR)-bad/moved.log 2>&1 || status=$$?; rm -f $(METAL_LAYOUT_DIR)-bad/moved.def; \
+	  if [ $$status != 1 ]; then tail -3 $(METAL_LAYOUT_DIR)-bad/moved.log; echo "metal-layout-bad: the moved cell gave exit $$status"; exit 1; fi; \
+	  grep -m1 "FAIL 1 cells moved: _093466_" $(METAL_LAYOUT_DIR)-bad/moved.log \
+	  || { tail -3 $(METAL_LAYOUT_DIR)-bad/moved.log; echo "metal-layout-bad: the moved cell failed otherwise"; exit 1; }
+	@echo "metal-layout-bad: the check failed on the moved cell, as it must"
+
+# The edit session must refuse a change that taps a net of the start's worst paths.
+metal-tap-bad: $(ECO_FLOW_DIR)/final.def eco/metal/edit.tcl tests/metal/bad_tap.tcl
+	rm -rf $(METAL_DIR)/tap-bad && mkdir -p $(METAL_DIR)/tap-bad/reports
+	@if FLOW_DIR=$(METAL_DIR)/tap-bad START_DEF=$(ECO_FLOW_DIR)/final.def METAL_CHANGE=tests/metal/bad_tap.tcl STAGE=metal \
+	  $(call layout,eco/metal/edit.tcl) > $(METAL_DIR)/tap-bad/edit.log 2>&1; then \
+	  echo "metal-tap-bad: the edit session took a tap on a worst path"; exit 1; fi
+	grep -m1 "alters the pins of clock nets or nets of the start's worst paths: u_config.access_read_data\[1\]" \
+	  $(METAL_DIR)/tap-bad/edit.log || { tail -3 $(METAL_DIR)/tap-bad/edit.log; exit 1; }
+	rm -f $(METAL_DIR)/tap-bad/*.spef
+	@echo "metal-tap-bad: the edit session refused the tap, as it must"
+
+# the change's start nets against the nets of Release 1.3's 200 worst endpoints and 200 worst
+# paths in each mode, corner and check, timed on Release 1.3's sign-off parasitics; the check must
+# fail on a list with a net of the worst setup path added
+METAL_WORST_DIR = $(METAL_DIR)/worst
+metal-worst: $(METAL_FLOW_DIR)/metal.odb eco/metal/worst_paths.tcl eco/metal/check_worst.py
+	rm -rf $(METAL_WORST_DIR) && mkdir -p $(METAL_WORST_DIR)/bad
+	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do for check in max min; do \
+	  name=$${mode}_$${corner}_$$check; spef=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	  START_ODB=$(ECO_FLOW_DIR)/eco.odb MODE=$$mode CORNER=$$corner CHECK=$$check SPEF=$$spef \
+	    OUT=$(METAL_WORST_DIR)/$$name.tsv $(call layout,eco/metal/worst_paths.tcl) > $(METAL_WORST_DIR)/bad/$$name.log 2>&1 \
+	    || { tail -3 $(METAL_WORST_DIR)/bad/$$name.log; exit 1; }; \
+	done; done; done
+	$(PIN) python3 eco/metal/check_worst.py $(METAL_WORST_DIR) $(METAL_FLOW_DIR)/reports/changed_nets.txt \
+	  | tee $(METAL_WORST_DIR)/check.rpt
+	{ cat $(METAL_FLOW_DIR)/reports/changed_nets.txt; echo "u_config.access_read_data[12] tap"; } > $(METAL_WORST_DIR)/bad/changed_nets.txt
+	@if $(PIN) python3 eco/metal/check_worst.py $(METAL_WORST_DIR) $(METAL_WORST_DIR)/bad/changed_nets.txt \
+	  > $(METAL_WORST_DIR)/bad/check.log; then echo "metal-worst: the check passed a net of the worst path"; exit 1; fi
+	grep -m1 "FAIL changed start net u_config.access_read_data\[12\]" $(METAL_WORST_DIR)/bad/check.log
+	@echo "metal-worst: the check failed on the added net, as it must"
+
+# the routes of Release 1.3's nets after the change against the stage's list of changed nets
+METAL_ROUTES_DIR = $(METAL_DIR)/routes
+compare_metal_routes = $(PIN) python3 eco/compare_routes.py $(ECO_FLOW_DIR)/final.def $(1) $(METAL_FLOW_DIR)/reports \
+  $(METAL_SIGNOFF_OUT)/report.json $(2) $(ROUTE_LEFS)
+metal-routes: $(METAL_FLOW_DIR)/metal.odb eco/compare_routes.py eco/def_nets.py
+	$(call compare_metal_routes,$(METAL_FLOW_DIR)/final.def,$(METAL_ROUTES_DIR))
+
+METAL_ROUTES_BAD = $(METAL_DIR)/routes-bad
+define metal_routes_must_fail
+@status=0; $(call compare_metal_routes,$(METAL_ROUTES_BAD)/$(1).def,$(METAL_ROUTES_BAD)/$(1)) > $(METAL_ROUTES_BAD)/$(1).log 2>&1 \
+  || status=$$?; \
+  if [ $$status != 1 ]; then tail -3 $(METAL_ROUTES_BAD)/$(1).log; echo "metal-routes-bad: $(1).def gave exit $$status"; exit 1; fi; \
+  grep -m1 "$(2)" $(METAL_ROUTES_BAD)/$(1).log \
+  || { tail -3 $(METAL_ROUTES_BAD)/$(1).log; echo "metal-routes-bad: $(1).def failed without '$(2)'"; exit 1; }
+endef
+
+metal-routes-bad: metal-routes eco/bad_routes.py
+	rm -rf $(METAL_ROUTES_BAD) && mkdir -p $(METAL_ROUTES_BAD)
+	$(PIN) python3 eco/bad_routes.py $(METAL_FLOW_DIR)/final.def $(METAL_ROUTES_DIR) $(METAL_ROUTES_BAD)
+	$(call metal_routes_must_fail,moved_wire,routed differently and not listed)
+	$(call metal_routes_must_fail,special,SPECIALNETS changed)
+	rm -f $(METAL_ROUTES_BAD)/*.def
+	@echo "metal-routes-bad: the comparison failed on both copies, as it must"
+
+# the 20 worst paths of Release 1.3 and 1.4, each on its own sign-off parasitics
+METAL_PATHS_DIR = $(METAL_DIR)/paths
+metal-paths: metal-routes $(METAL_FLOW_DIR)/metal.odb eco/paths.tcl eco/compare_paths.py
+	mkdir -p $(METAL_PATHS_DIR)/before $(METAL_PATHS_DIR)/after
+	for side in before:$(ECO_FLOW_DIR):$(ECO_SIGNOFF_OUT) after:$(METAL_FLOW_DIR):$(METAL_SIGNOFF_OUT); do \
+	  IFS=: read -r name flow out <<< "$$side"; \
+	  for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	    spef=$$out/parasitics/$${corner#*:}.spef; \
+	    test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	    FLOW_DIR=$$flow CORNER=$${corner%%:*} SPEF=$$spef OUT=$(METAL_PATHS_DIR)/$$name/paths_$${corner%%:*}.tsv \
+	      $(call layout,eco/paths.tcl) > $(METAL_PATHS_DIR)/$$name/$${corner%%:*}.log 2>&1 \
+	      || { tail -3 $(METAL_PATHS_DIR)/$$name/$${corner%%:*}.log; exit 1; }; \
+	  done; \
+	done
+	$(PIN) python3 eco/compare_paths.py $(METAL_PATHS_DIR)/before $(METAL_PATHS_DIR)/after \
+	  $(METAL_FLOW_DIR)/reports/patch_cells.txt $(METAL_FLOW_DIR)/reports/loaded_cells.txt $(METAL_ROUTES_DIR) \
+	  $(METAL_FLOW_DIR)/final.def $(METAL_PATHS_DIR)/compare.rpt
+
+# hand-off views of Release 1.4, from its sign-off run, and the comparisons of Release 1.3's
+METAL_HANDOFF = HANDOFF_DIR=$(METAL_HANDOFF_DIR) VIEWS=$(METAL_HANDOFF_DIR) HANDOFF_FLOW_DIR=$(METAL_FLOW_DIR) \
+  HANDOFF_STAGE=$(METAL_FLOW_DIR)/metal.odb SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/htb_metal.toml
+metal-handoff: $(METAL_FLOW_DIR)/metal.odb $(METAL_FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff $(METAL_HANDOFF)
+
+metal-handoff-compare: metal-handoff
+	$(MAKE) --no-print-directory handoff-compare $(METAL_HANDOFF)
+
+# Release 1.4's abstract and the clock arrival at each register against Release 1.3's
+metal-views: $(HANDOFF_DIR)/done metal-handoff eco/compare_views.py
+	python3 eco/compare_views.py $(HANDOFF_DIR) $(METAL_HANDOFF_DIR) | tee $(METAL_DIR)/views.rpt
+
+# scan shift, reset from an unknown state and equivalence on Release 1.4's layout and the copy's
+# RTL, the withdrawn macro and the slew at the macro input pins
+metal-checks: $(METAL_FLOW_DIR)/final.gds $(METAL_SYNTH_DIR)/htb.v
+	$(MAKE) --no-print-directory scan-shift reset-x-rtl reset-x-netlist equivalence \
+	  CHECK_ODB=$(METAL_FLOW_DIR)/metal.odb CHECK_DIR=$(METAL_DIR)/checks RTL="$(METAL_RTL)" \
+	  XPROP_NETLIST=$(METAL_DIR)/checks/netlist/htb.v SYNTH_DIR=$(METAL_SYNTH_DIR) SYNTH_STAMP=$(METAL_SYNTH_DIR)/rtl.sum
+	$(call check_withdrawn,$(METAL_SYNTH_DIR),$(METAL_FLOW_DIR))
+	$(call macro_slew,$(METAL_FLOW_DIR),metal)
 
 versions:
 	$(TOOL_VERSIONS)

@@ -12,7 +12,7 @@ from collections import Counter
 
 from def_nets import DefError, plain, read, segments
 
-CHANGED_KINDS = ("read", "endpoint", "swept", "repair")
+CHANGED_KINDS = ("read", "endpoint", "swept", "repair", "tap", "cut", "tie")
 SHOWN = 10
 
 

@@ -1,0 +1,1 @@
+fd664722902c4acf2a96f8f717d48de363f5a67e523e9375eb08c94105ff421e
