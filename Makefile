@@ -793,7 +793,8 @@ metal-views: $(HANDOFF_DIR)/done metal-handoff eco/compare_views.py
 metal-checks: $(METAL_FLOW_DIR)/final.gds $(METAL_SYNTH_DIR)/htb.v
 	$(MAKE) --no-print-directory scan-shift reset-x-rtl reset-x-netlist equivalence \
 	  CHECK_ODB=$(METAL_FLOW_DIR)/metal.odb CHECK_DIR=$(METAL_DIR)/checks RTL="$(METAL_RTL)" \
-	  XPROP_NETLIST=$(METAL_DIR)/checks/netlist/htb.v SYNTH_DIR=$(METAL_SYNTH_DIR) SYNTH_STAMP=$(METAL_SYNTH_DIR)/rtl.sum
+	  XPROP_NETLIST=$(METAL_DIR)/checks/netlist/htb.v SYNTH_DIR=$(METAL_SYNTH_DIR) SYNTH_STAMP=$(METAL_SYNTH_DIR)/rtl.sum \
+	  XPROP_DEFINES=-DID_REVISION=2
 	$(call check_withdrawn,$(METAL_SYNTH_DIR),$(METAL_FLOW_DIR))
 	$(call macro_slew,$(METAL_FLOW_DIR),metal)
 

@@ -13,10 +13,13 @@ def = "$build/metal/flow/final.def"
 gds = "$build/metal/flow/final.gds"
 
 # Release 1.3's final layout, whose digest the stage checks before it starts
+# The check holds the layers listed here unchanged. The change's nets have shapes on li1, mcon,
+# met1, via, met2, via2, met3, via3 and met4, which eco/metal/check_layout.py lists, so only via4
+# and met5 are held, with the base layers.
 [frozen]
 start = "$build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
+layers = ["via4", "met5"]
 
 # the spare map with the spares that the change uses
 [[rebuilt]]

@@ -1,3 +1,7 @@
+`ifndef ID_REVISION
+`define ID_REVISION 1
+`endif
+
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -13,7 +17,7 @@ module reset_x_tb;
   localparam int TRAFFIC = 64;
   localparam int DRAIN_CYCLES = 600;
   localparam int SEND_LIMIT = 100;
-  localparam bit [31:0] ID_VALUE = 32'h4854_4201;
+  localparam bit [31:0] ID_VALUE = {24'h48_5442, 8'(`ID_REVISION)};
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
