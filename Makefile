@@ -673,12 +673,16 @@ $(METAL_FLOW_DIR)/final.gds: $(METAL_FLOW_DIR)/metal.odb flow/merge_gds.py
 		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 		2>&1 | tee $(METAL_FLOW_DIR)/logs/gds.log | tail -1
 
-# the layout with the used spares marked, on Release 1.3's spare groups
-metal-picture: $(METAL_FLOW_DIR)/final.png
+# the layout with the used spares marked, on Release 1.3's spare groups, whole and round group 11
+metal-picture: $(METAL_FLOW_DIR)/final.png $(METAL_FLOW_DIR)/group_11.png
 $(METAL_FLOW_DIR)/final.png: $(METAL_FLOW_DIR)/final.gds eco/picture.py
 	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(METAL_FLOW_DIR)/reports/patch_cells.txt \
 	  -rd spare_map=$(ECO_FLOW_DIR)/reports/spares.tsv -rd out=$@ -rd width=900 \
 	  2>&1 | tee $(METAL_FLOW_DIR)/logs/picture.log | tail -1
+$(METAL_FLOW_DIR)/group_11.png: $(METAL_FLOW_DIR)/final.gds eco/picture.py
+	klayout -zz -r eco/picture.py -rd gds=$< -rd cells=$(METAL_FLOW_DIR)/reports/patch_cells.txt \
+	  -rd spare_map=$(ECO_FLOW_DIR)/reports/spares.tsv -rd out=$@ -rd width=600 -rd window=760,470,1080,670 \
+	  2>&1 | tee $(METAL_FLOW_DIR)/logs/picture_group_11.log | tail -1
 
 # every start cell, fill included, in its place, no li1 wire and nothing on via4 or met5 changed,
 # and the masks that the change touches

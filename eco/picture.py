@@ -37,7 +37,7 @@ for places in groups.values():
 
 view.show_layout(layout, False)
 view.clear_layers()
-for source, color in (("67/20@1", 0x9aa8d0), ("251/0@1", 0x20a040), ("250/0@1", 0xd02020), ("252/0@1", 0xf08000)):
+for source, color in (("67/20@1", 0x9aa8d0), ("251/0@1", 0x20a040), ("252/0@1", 0xf08000), ("250/0@1", 0xd02020)):
     node = pya.LayerPropertiesNode()
     node.source = source
     node.fill_color = color
@@ -45,6 +45,10 @@ for source, color in (("67/20@1", 0x9aa8d0), ("251/0@1", 0x20a040), ("250/0@1", 
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
+# a window in um, "x0,y0,x1,y1", shows part of the layout
+if globals().get("window"):
+    view.zoom_box(pya.DBox(*(float(value) for value in window.split(","))))
+else:
+    view.zoom_fit()
 view.save_image(out, int(width), int(int(width) / 1.6))
 print(f"wrote {out}")

@@ -35,3 +35,21 @@ htb_eco,setup_slack_ns,0.049732
 htb_eco,synth_cells,74260
 htb_eco,timed_endpoints,87122
 htb_eco,wire_length_um,5.71132e+06
+htb_metal,bench_cycles,7047
+htb_metal,bench_dequeue_cycles_per_descriptor,2
+htb_metal,bench_enqueue_cycles_per_descriptor,2
+htb_metal,bench_output_latency_cycles,5
+htb_metal,bench_verdict_latency_cycles,7
+htb_metal,cell_area_um2,999178
+htb_metal,core_area_um2,6.5317e+06
+htb_metal,die_area_um2,6.64345e+06
+htb_metal,excepted_endpoints,354
+htb_metal,exceptions,16
+htb_metal,hold_slack_ns,0.113291
+htb_metal,max_delays_ns,9.615
+htb_metal,period_ns,9.615
+htb_metal,power_mw,172.711
+htb_metal,setup_slack_ns,0.049691
+htb_metal,synth_cells,73609
+htb_metal,timed_endpoints,87122
+htb_metal,wire_length_um,5.7116e+06
