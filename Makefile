@@ -790,7 +790,7 @@ metal-handoff-compare: metal-handoff
 
 # Release 1.4's abstract and the clock arrival at each register against Release 1.3's
 metal-views: $(HANDOFF_DIR)/done metal-handoff eco/compare_views.py
-	python3 eco/compare_views.py $(HANDOFF_DIR) $(METAL_HANDOFF_DIR) | tee $(METAL_DIR)/views.rpt
+	python3 eco/compare_views.py $(HANDOFF_DIR) $(METAL_HANDOFF_DIR) "Release 1.3" "Release 1.4" | tee $(METAL_DIR)/views.rpt
 
 # scan shift, reset from an unknown state and equivalence on Release 1.4's layout and the copy's
 # RTL, the withdrawn macro and the slew at the macro input pins

@@ -816,3 +816,125 @@ it brought further faults (R21 to R28). The figures are in record 15.
        step reads, and prints the build's size after each step (at most
        6,453 MB).
      - CI of commit ``052343b``, record 15
+
+Release 1.4 findings
+--------------------
+
+Release 1.4 is a change in the metal masks alone on Release 1.3's final layout
+and its spare cells. The job was reviewed before the stage was written (R29 to
+R33), and the work on it brought further faults (R34 to R38). The figures are
+in record 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - A new pin landing is an li1 pad with an mcon, and a tie net taken off a
+       spare loses wires on its layers, so a ``layers`` list of routing layers
+       alone fails the frozen check at the first spare used.
+     - major
+     - The frozen check holds the layers that ``layers`` names unchanged
+       (R38), so it names via4 and met5, the layers that no changed net
+       reaches, and ``base_layers`` holds the rest below li1. The project's
+       check lists every layer on which a changed net has shapes before or
+       after, cut layers included (li1, mcon, met1, via, met2, via2, met3,
+       via3, met4), fails on any li1 wire of a changed net, whose li1 may
+       only be its pin landings, and fails on any change on via4 or met5.
+     - sign-off check ``frozen``, ``make metal-layout``
+   * - R30
+     - Release 1.3's configuration holds ``eco/spare_map.tsv`` equal to its
+       stage's five-column map, so a column added there fails Release 1.3's
+       rebuilt check.
+     - moderate
+     - The stage writes its own map with a column of use, held equal to
+       ``eco/metal/spare_map.tsv`` by the new configuration's rebuilt entry.
+       ``eco/spare_map.tsv`` is unchanged.
+     - sign-off check ``rebuilt`` of both configurations
+   * - R31
+     - The spares cannot drive the distances between groups (an ``o21ai_0``
+       about 130 um of wire, an ``a21oi_1`` about 230 um; groups are 360 um
+       apart), and no cell can move beside a tap.
+     - major
+     - The stage maps every changed net's half-perimeter load against its
+       driver's limit at ss_100C_1v60 before any routing and stops on an
+       excess. Long nets go to inverters, and a tap on ``net12966``, whose
+       ``inv_1`` would have carried 116 fF against its 115 fF, was moved to
+       ``net5827``, an ``inv_4`` with the same function.
+     - ``make metal`` (``reports/feasibility.tsv``), record 16
+   * - R32
+     - A tapped start net is routed whole, and the read data bits end in
+       gates that share the load enable: a term on a worst path or past the
+       enable would cost the +0.050 ns or let ``access_read_data`` change
+       while ``hclk`` samples it.
+     - major
+     - The edit session lists the nets of Release 1.3's 200 worst endpoints
+       and 200 worst paths of each scene and check and stops on a changed
+       start net among them; a second list on sign-off's parasitics is
+       compared after the stage; each changed start net's slack is reported
+       before and after. The new terms join the read data ahead of the
+       enable, which the equivalence check and the qualified crossing hold.
+     - ``make metal-tap-bad``, ``make metal-worst``, sign-off checks
+       ``equiv`` and ``crossings``
+   * - R33
+     - No ``select_id`` or ``select_status`` net survives synthesis, and bit
+       0 of ``ID`` is folded into gates that other reads share, so a
+       prescribed tie breaks another register.
+     - major
+     - The netlist was simulated to find nets equal to each decode and the
+       pins of the read data's cone where a term can join without changing
+       any other register, before any routing. Bit 0 of the revision is a
+       tie of the ``select_id`` input of ``_093431_``, which reaches bit 0
+       alone; the equivalence check proves the result.
+     - sign-off check ``equiv``, ``make metal-checks``, record 16
+   * - R34
+     - ``STATUS[1]`` needs the OR of eight registers about 1,300 um from the
+       head of bit 1's read logic, and the spares take about 4.9 ns at
+       ss_100C_1v60 to carry it there, where it must arrive by about
+       9.7 ns after the edge, against 10.3. Near the register the chain
+       carries the old terms with 0.37 ns of slack, and every spare gate
+       added on it costs 0.5 ns or more.
+     - major
+     - Six changes in three places of the chain were routed and timed; the
+       best reads -0.673 ns of setup at the stage's extraction, which reads
+       the start at -0.038 ns where sign-off reads +0.050 ns. ``STATUS[1]``
+       is left out of Release 1.4, which makes the revision alone, and the
+       item stands in ``signoff/pending`` with what it would take.
+     - ``eco/metal/attempts``, record 16
+   * - R35
+     - The block's own ``select_status`` (``_027977_``, inverted) arrives at
+       9.9 ns at ss_100C_1v60, from a decode at x 1,667 um, too late to
+       travel back east; building it again from the ID decode's terms put
+       200 um of wire on each of them and cost the ID decode 1.4 ns.
+     - moderate
+     - Neither serves; recorded with the attempts. The release's change uses
+       only ``net5827``, the ``select_id`` that the block has.
+     - record 16
+   * - R36
+     - The edit session's first error listed refused nets as a Tcl list, so
+       the check on a bad input grepped braces and passed no message.
+     - minor
+     - The refused nets are joined by spaces, and ``make metal-tap-bad`` greps
+       the named net.
+     - ``make metal-tap-bad``
+   * - R37
+     - The routing session writes its list of diodes with one newline when it
+       places none, and the stage's test for an empty file took that for a
+       diode.
+     - minor
+     - The stage fails only on a list with a name in it.
+     - ``make metal``
+   * - R38
+     - The first sign-off run of the stage (run 62) named in ``layers`` every
+       layer that the change touches, and the frozen check failed on each of
+       the nine: it reads the list as the layers to hold, as the fill and
+       wires on them must stay.
+     - major
+     - ``layers`` names via4 and met5, and the masks that change are listed
+       by the project's check and in record 16.
+     - sign-off check ``frozen``, run 63

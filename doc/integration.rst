@@ -247,6 +247,26 @@ ss_100C_1v60 is +0.167 ns (Release 1.2 +0.125 ns), the link outputs'
 +1.323 ns (+1.359 ns), and the link inputs' hold slack at ff_n40C_1v95
 +0.131 ns (+0.130 ns), as ``make handoff-compare`` reads the views of run 52.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is Release 1.3 with the revision in ``ID`` raised to 0x02
+(``ID`` reads 0x4854_4202), made in the metal masks alone: every cell, fill
+included, is in Release 1.3's place, and only five nets changed. For
+software, ``STATUS`` reads as in Release 1.3, its bit 1 at 0; the paused bit
+that was asked for is not in this release (the interface specification gives
+the register table). The outline, pins, pin order, supply straps, macros and
+clock tree are those of Release 1.3, and the abstract's pins, size and
+obstructions are equal to its.
+
+The clock delay of the registers is Release 1.3's: the 440 link registers'
+mean is 3.9727 ns at ss_100C_1v60 and 1.4559 ns at ff_n40C_1v95 as before,
+the mean over every ``clk`` register moved -0.1 ps and no register more than
++1.6 ps (``make metal-views``, run 63). Through the views, the link inputs
+have +0.167 ns of setup at ss_100C_1v60 and +0.131 ns of hold at
+ff_n40C_1v95, and the link outputs +1.323 ns of setup, as in Release 1.3, so
+the chip keeps its balance and budgets.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -297,6 +317,23 @@ channels between the upper macros can be up to 1,592 um away. A spare flop
 used as a register must take its clock from a leaf of the ``clk`` or
 ``hclk`` tree, and its timing and the tree's skew must then be checked
 again. The spare flops are on no scan chain.
+
+Release 1.4 uses two spare cells of group 11, ``spare_11_nor0`` and
+``spare_11_inv0`` (``eco/metal/spare_map.tsv`` gives each spare's use), and
+ties one input of a start cell to ``spare_11_lo``. Group 11 has left two NAND2,
+one NOR2, one inverter, the AOI21, the OAI21, the mux, the flop and the tie
+cell; the other 23 groups are whole. In all, 262 spare cells are left, the 24 tie cells included: 47
+inverters, 48 NAND2, 47 NOR2, 24 each of AOI21, OAI21, mux and flop.
+
+A later fix in the metal masks alone follows Release 1.4's procedure. The
+change is written as a script of ``connect CELL PIN NET`` lines in the form of
+``eco/metal/change.tcl``, with the copy's RTL and testbench as patches, and
+``make metal METAL_CHANGE=...`` runs it: the feasibility map, the edit with
+its refusals, the routing of the changed nets alone with every other net held
+and the keep-out rings round the trunk, and the read-back. The spares are the
+smallest drives: at ss_100C_1v60 an ``inv_1`` takes 0.7 to 1.2 ns to drive the
+360 um between groups, and an ``o21ai_0`` may drive only about 27 fF. A term
+that must cross the die in one cycle is better made in the base layers.
 
 Resets, modes and straps
 ------------------------

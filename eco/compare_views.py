@@ -1,4 +1,5 @@
-"""The ECO's abstract and clock arrivals against Release 1.1's views.
+"""The ECO's abstract and clock arrivals against the views of the release before it (by default
+Release 1.1's).
 
 Every pin of the abstract must have the same direction, use and port shapes, and the size must
 be equal; antenna figures are printed where they differ, since they follow the routes inside.
@@ -7,11 +8,14 @@ both layouts, and on every register that both clock from clk or from hclk, the m
 MEAN_LIMIT_NS and each register by EACH_LIMIT_NS. Exits 1 on any miss and on an input that is
 missing or cannot be read.
 
-usage: compare_views.py RELEASE_VIEWS ECO_VIEWS
+usage: compare_views.py RELEASE_VIEWS ECO_VIEWS [RELEASE_NAME ECO_NAME]
 """
 
 import re
 import sys
+
+OLD = "Release 1.1"
+NEW = "the ECO"
 
 MEAN_LIMIT_NS = 0.005
 EACH_LIMIT_NS = 0.010
@@ -134,12 +138,12 @@ def judge(label, names, old, new, judged=True):
 
 def compare_arrivals(old_sessions, new_sessions):
     misses = 0
-    print(f"clock arrival in {MODE}, matched by register, count and mean in ns: Release 1.1 -> ECO")
+    print(f"clock arrival in {MODE}, matched by register, count and mean in ns: {OLD} -> {NEW}")
     for corner in CORNERS:
         for clock in ("clk", "hclk"):
             key = (MODE, corner, clock)
             if key not in old_sessions or key not in new_sessions:
-                print(f"FAIL no arrivals for {' '.join(key)} in {'Release 1.1' if key not in old_sessions else 'the ECO'}")
+                print(f"FAIL no arrivals for {' '.join(key)} in {OLD if key not in old_sessions else NEW}")
                 misses += 1
                 continue
             old = old_sessions[key]
@@ -152,17 +156,17 @@ def compare_arrivals(old_sessions, new_sessions):
                 & {name for name, (kind, _) in new.items() if kind == "macro"}
             common = registers["old"] & registers["new"]
             print(f"  {corner} {clock}: {len(common)} registers in both, "
-                  f"{len(registers['old'] - registers['new'])} only in Release 1.1, "
-                  f"{len(registers['new'] - registers['old'])} only in the ECO")
+                  f"{len(registers['old'] - registers['new'])} only in {OLD}, "
+                  f"{len(registers['new'] - registers['old'])} only in {NEW}")
             for name in sorted(registers["old"] ^ registers["new"])[:WORST_SHOWN]:
-                print(f"      only in {'Release 1.1' if name in registers['old'] else 'the ECO'}: {name}")
+                print(f"      only in {OLD if name in registers['old'] else NEW}: {name}")
             if links["old"] or links["new"]:
                 common_links = links["old"] & links["new"]
                 print(f"  {corner} {clock}: {len(common_links)} link registers in both, "
-                      f"{len(links['old'] - links['new'])} only in Release 1.1, "
-                      f"{len(links['new'] - links['old'])} only in the ECO")
+                      f"{len(links['old'] - links['new'])} only in {OLD}, "
+                      f"{len(links['new'] - links['old'])} only in {NEW}")
                 for name in sorted(links["old"] ^ links["new"])[:WORST_SHOWN]:
-                    print(f"      link only in {'Release 1.1' if name in links['old'] else 'the ECO'}: {name}")
+                    print(f"      link only in {OLD if name in links['old'] else NEW}: {name}")
                 misses += judge(f"{corner} {clock} links", sorted(common_links), old, new)
             misses += judge(f"{corner} {clock} registers", sorted(common), old, new)
             if macros:
@@ -176,10 +180,13 @@ def compare_arrivals(old_sessions, new_sessions):
 
 
 def main():
-    if len(sys.argv) != 3:
+    global OLD, NEW
+    if len(sys.argv) not in (3, 5):
         print(__doc__.strip().splitlines()[-1])
         sys.exit(1)
     release, eco = sys.argv[1:3]
+    if len(sys.argv) == 5:
+        OLD, NEW = sys.argv[3:5]
     failures = 0
     try:
         old_size, old_pins, old_obs = read_abstract(f"{release}/htb.lef")
@@ -194,7 +201,7 @@ def main():
         sys.exit(1)
 
     if old_size != new_size:
-        print(f"FAIL abstract size {new_size}, Release 1.1 {old_size}")
+        print(f"FAIL abstract size {new_size}, {OLD} {old_size}")
         failures += 1
     if set(old_pins) != set(new_pins):
         print(f"FAIL pins present in one abstract only: {sorted(set(old_pins) ^ set(new_pins))[:10]}")
@@ -213,7 +220,7 @@ def main():
     if failures:
         print(f"eco-views: {failures} {'miss' if failures == 1 else 'misses'}")
         sys.exit(1)
-    print("eco-views: abstract pins and register clock arrivals as in Release 1.1")
+    print(f"eco-views: abstract pins and register clock arrivals as in {OLD}")
 
 
 if __name__ == "__main__":

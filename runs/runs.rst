@@ -64,6 +64,15 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 52    15      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
 53    15      ECO, stopped     extraction        -0.399     -6.692    +0.110     n/a       1545  89,727  n/a
 54    15      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
+55    16      metal, routed    extraction        -1.940     -2.035    +0.110     n/a       0     89,740  n/a
+56    16      metal, routed    extraction        -2.309     -2.427    +0.110     n/a       0     89,740  n/a
+57    16      metal, routed    extraction        -0.673     -0.771    +0.110     n/a       0     89,740  n/a
+58    16      metal, routed    extraction        -1.454     -1.563    +0.110     n/a       0     89,740  n/a
+59    16      metal, routed    extraction        -1.125     -1.229    +0.110     n/a       0     89,740  n/a
+60    16      metal, routed    extraction        -0.767     -0.862    +0.110     n/a       0     89,740  n/a
+61    16      metal, routed    extraction        -0.038     -0.086    +0.110     n/a       0     89,740  n/a
+62    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
+63    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -117,3 +126,11 @@ held trunk wires, which stopped in round 2's routing session; its slack is
 round 1's. Run 54 is the release sign-off again, from a clean clone of
 commit ``052343b``, whose ECO stage removes its round files once read: it
 rebuilt run 50's layout byte for byte.
+Runs 55 to 61 are Release 1.4's stage on Release 1.3's final layout (record 16), each routing
+only the changed nets with every other net held. Runs 55 to 60 are the six changes that make
+``STATUS[1]`` (``eco/metal/attempts``), and run 61 the change that the release keeps, the
+revision in ``ID`` alone; their slack is the stage's own extraction, which reads the start at
+-0.038 ns. Run 62 is the first whole sign-off of run 61's layout: its frozen check held the nine
+layers that the change touches, which its configuration then named, and DRC and LVS found no
+GDS, which a second run of the stage had removed. Run 63 is the whole sign-off with
+``--record``, SIGNOFF PASS.
