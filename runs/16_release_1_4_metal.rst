@@ -179,6 +179,12 @@ bit 0 of ``ID``                  pin A of ``_093431_`` from ``net5827`` to
                                  ``spare_11_lo``
 ===============================  ============================================
 
+.. image:: htb_metal_group_11.png
+   :width: 600
+
+The picture (``make metal-picture``) shows the layout from x 760 to 1,080 um
+and y 470 to 670 um, with group 11 in orange and its two spares used in red.
+
 The first version took ``select_id`` from ``net12966``, whose ``inv_1`` would
 have carried 116 fF against its limit of 115 fF once routed to group 11; the
 feasibility map and the read-back gave the figure, and ``net5827`` carries
