@@ -628,14 +628,22 @@ METAL_CHANGE ?= eco/metal/change.tcl
 METAL_START_DIGEST = $(shell cat eco/metal/start.sha256)
 METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/htb_metal
 METAL_HANDOFF_DIR = $(BUILD)/handoff-1.4
-METAL_STAGE_SCRIPTS = eco/metal/feasibility.py eco/def_nets.py eco/metal/edit.tcl eco/metal/slack.tcl eco/metal/read_back.tcl eco/repair.tcl eco/sites.tcl eco/route_held.tcl \
+METAL_STAGE_SCRIPTS = eco/metal/feasibility.py eco/def_nets.py eco/metal/edit.tcl eco/metal/slack.tcl eco/metal/clock_caps.tcl \
+	eco/metal/read_back.tcl eco/repair.tcl eco/sites.tcl eco/route_held.tcl \
 	eco/keep_out.tcl eco/keep_out.py eco/splice_def.py
 
 .PHONY: metal metal-start metal-gds metal-picture metal-layout metal-layout-bad metal-tap-bad metal-routes \
 	metal-routes-bad metal-paths metal-views metal-checks metal-handoff metal-handoff-compare
 $(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/eco.odb ;
-$(eval $(call content,metal_stage,$(ECO_FLOW_DIR)/final.def $(METAL_CHANGE) $(METAL_STAGE_SCRIPTS) eco/metal/start.sha256 \
-	flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
+# METAL_KEEP_OUT=0 takes the keep-out rings away, to measure what they cost and save.
+METAL_KEEP_OUT ?= 1
+METAL_OPTIONS = $(METAL_DIR)/options.txt
+$(METAL_OPTIONS): FORCE
+	@mkdir -p $(@D)
+	@echo "METAL_KEEP_OUT=$(METAL_KEEP_OUT)" > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+$(eval $(call content,metal_stage,$(ECO_FLOW_DIR)/final.def $(METAL_CHANGE) $(METAL_STAGE_SCRIPTS) $(METAL_OPTIONS) \
+	eco/metal/start.sha256 flow/routing_layers.tcl $(LOAD) $(FUNC_SDC) $(SHIFT_SDC) $(KIT_DIR)/done))
 define check_metal_start
 @digest=$$(sha256sum < $(ECO_FLOW_DIR)/final.def | cut -c1-64); test "$$digest" = "$(METAL_START_DIGEST)" \
   || { echo "the start $(ECO_FLOW_DIR)/final.def has digest $$digest, not Release 1.3's $(METAL_START_DIGEST)"; exit 1; }
@@ -650,7 +658,7 @@ $(METAL_FLOW_DIR)/metal.odb: $(STAMPS)/metal_stage.sum
 	$(check_metal_start)
 	rm -rf $(METAL_FLOW_DIR) && mkdir -p $(METAL_FLOW_DIR)/logs $(METAL_FLOW_DIR)/reports
 	start=$$(date +%s); export FLOW_DIR=$(METAL_FLOW_DIR) START_DEF=$(ECO_FLOW_DIR)/final.def METAL_CHANGE=$(METAL_CHANGE) \
-	  STAGE=metal ECO_KEEP_OUT=1; \
+	  STAGE=metal ECO_KEEP_OUT=$(METAL_KEEP_OUT); \
 	run() { log=$(METAL_FLOW_DIR)/logs/$$1.log; shift; "$$@" > $$log 2>&1 || { tail -20 $$log; exit 1; }; }; \
 	run feasibility env PYTHONPATH=eco python3 eco/metal/feasibility.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/reports/spares.tsv \
 	  $(METAL_CHANGE) $(CELL_LIB) $(METAL_FLOW_DIR)/reports/feasibility.tsv; \

@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 extract start
 report_scenes
 report_stage "start, extracted"
+source eco/metal/clock_caps.tcl
+clock_caps $::env(FLOW_DIR)/reports/clock_caps_start.tsv
 set protected {}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     foreach check {max min} {

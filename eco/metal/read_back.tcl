@@ -10,6 +10,8 @@ source $::env(FLOW_DIR)/reports/route_nets.tcl
 extract metal 1
 report_scenes
 report_stage "changed, routed, extracted"
+source eco/metal/clock_caps.tcl
+clock_caps $::env(FLOW_DIR)/reports/clock_caps_final.tsv
 
 file delete $::env(FLOW_DIR)/reports/new_logic_func_slow.rpt $::env(FLOW_DIR)/reports/new_logic_func_fast.rpt
 
