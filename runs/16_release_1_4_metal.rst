@@ -308,10 +308,17 @@ worst ``clk`` register          +1.6 ps             +0.5 ps
 92 ``hclk`` registers, mean     0.6507 ns, +0.0 ps  0.2665 ns, +0.0 ps
 ==============================  ==================  ==================
 
-The keep-out rings round the 26 held trunk nets kept the new wires at the
-tree's spacing, and the five changed nets run far from the leaves, so no
-register moved by as much as 2 ps; the worst are the port cost registers of
-port 1, beside the changed nets. The abstract has the same size, obstructions and 274
+No register moved by as much as 2 ps; the worst are the cost registers of
+port 1, beside the changed nets. The stage holds the 26 trunk nets that carry
+the tree's non-default rule inside the keep-out rings of Release 1.3's
+attempt 10, but here they cost and saved nothing: run again without them
+(``METAL_KEEP_OUT=0``), the stage wrote the same final DEF byte for byte
+(digest ``bea1049694609a83...``), since the five changed nets pass nowhere
+near the trunk. At the stage's extraction the 26 trunk nets moved by at most
+0.05 fF, and the 3,712 clock nets by +1.85 fF in all, the most +0.74 fF on
+``clknet_leaf_0__000954_``, a leaf of a clock gate.
+
+The abstract has the same size, obstructions and 274
 pins with the same direction, use and shapes as Release 1.3's, and no pin's
 antenna figures differ. ``make metal-handoff-compare`` reads the views back
 against the port budgets and the block's own timing: at most 7 ps
