@@ -358,3 +358,21 @@ extraction only, and their function was checked by simulation of the netlist
 before routing, not by the equivalence check. The feasibility map prices
 wires by their pins' half-perimeter at 0.2 fF/um, an estimate that the
 read-back's loads replace.
+
+CI and the release runs
+-----------------------
+
+CI of commit ``aadf5a8``, a fresh clone with an empty home folder on 7 cores,
+passed 28 steps and failed 2 in 3,637 s, the build at most 6,701 MB at the end
+of a step: the Release 1.4 copy's function checks and its layout checks found
+no copy, since the stage does not build it. Commit ``a1e2e2f`` builds the copy
+in the stage's step.
+
+Run 64 was ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``aadf5a8`` with an empty build folder. It rebuilt the final DEFs of
+Release 1.1, 1.3 and 1.4 byte for byte (``3a25b68d...``, ``fd664722...``,
+``bea10496...``), the project's own checks passed on all three layouts, and
+the sign-off of Release 1.4 gave SIGNOFF PASS with 32 checks, the 20 figures
+of run 63's record matched. It was stopped during Release 1.1's sign-off,
+because CI of that commit had failed, and run 65 repeated it at commit
+``a1e2e2f``.

@@ -73,6 +73,7 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 61    16      metal, routed    extraction        -0.038     -0.086    +0.110     n/a       0     89,740  n/a
 62    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 63    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
+64    16      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -133,4 +134,5 @@ revision in ``ID`` alone; their slack is the stage's own extraction, which reads
 -0.038 ns. Run 62 is the first whole sign-off of run 61's layout: its frozen check held the nine
 layers that the change touches, which its configuration then named, and DRC and LVS found no
 GDS, which a second run of the stage had removed. Run 63 is the whole sign-off with
-``--record``, SIGNOFF PASS.
+``--record``, SIGNOFF PASS. Run 64 is the release sign-off from a clean clone of commit
+``aadf5a8``, stopped after Release 1.4's sign-off passed because CI of that commit had failed.
