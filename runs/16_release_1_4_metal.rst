@@ -376,3 +376,24 @@ the sign-off of Release 1.4 gave SIGNOFF PASS with 32 checks, the 20 figures
 of run 63's record matched. It was stopped during Release 1.1's sign-off,
 because CI of that commit had failed, and run 65 repeated it at commit
 ``a1e2e2f``.
+
+CI of commit ``a1e2e2f``, a fresh clone with an empty home folder on 7 cores,
+passed all 30 steps in 4,792 s, the build at most 8,106 MB at the end of a
+step, after Release 1.4's layout checks (1,476 MB of that sign-off run are
+removed in the next step). The project's runner ran out of space once at
+about 9.6 GB.
+
+Run 65 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``a1e2e2f`` with an empty build folder. It rebuilt the three final DEFs
+byte for byte (the ECO stage in 951 s, the metal stage in 91 s), the
+project's own checks passed on all three layouts, and sign-off gave SIGNOFF
+PASS on ``htb_metal`` with 32 checks and on ``htb`` (Release 1.1) with 30,
+each with the 20 figures of its record matched. The run was stopped after
+6,559 s, as Release 1.3's sign-off began, to land within the session; Release
+1.3's last release sign-off is run 54. The comparisons that ``make signoff``
+runs after the sign-offs were then run by hand in the same clone, with
+Release 1.3's parasitics from ``signoff run signoff/htb_eco.toml --only
+parasitics``: ``make metal-routes metal-layout metal-worst
+metal-handoff-compare metal-views metal-paths`` passed, with the figures of
+run 63 above.
+

@@ -74,6 +74,7 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 62    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 63    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 64    16      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
+65    16      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -136,3 +137,5 @@ layers that the change touches, which its configuration then named, and DRC and 
 GDS, which a second run of the stage had removed. Run 63 is the whole sign-off with
 ``--record``, SIGNOFF PASS. Run 64 is the release sign-off from a clean clone of commit
 ``aadf5a8``, stopped after Release 1.4's sign-off passed because CI of that commit had failed.
+Run 65 is the release sign-off of commit ``a1e2e2f``, stopped after the sign-offs of Release 1.4
+and 1.1 passed, as Release 1.3's began.
