@@ -325,18 +325,19 @@ at the rising edge. The block holds ``rel_valid``, ``rel_handle``,
 transfer. It samples ``enq_data`` only in the transfer cycle, and the buffer
 manager may drop ``enq_valid`` without a transfer.
 
-The block works in two-cycle slots. The first cycle of a slot is the first
-cycle after the core reset synchronizer releases, and every second cycle
-after it. A write of ``TIME`` does not move the phase. ``enq_ready`` is high
-only in the first cycle of a slot, so with ``enq_valid`` held high one
-descriptor is accepted every two cycles. One descriptor can be sent every two
-cycles.
+The block works in two-cycle slots. The first cycle of a slot is the cycle
+that begins at the second rising edge of ``clk`` after ``rst_n`` rises, in
+which ``TIME`` is 0, and every second cycle after it. A write of ``TIME``
+does not move the phase. ``enq_ready`` is high only in the first cycle of a
+slot, so with ``enq_valid`` held high one descriptor is accepted every two
+cycles. One descriptor can be sent every two cycles.
 
 ``enq_ready`` is also held low for one slot in these cases:
 
 * the release queue holds 5 handles, counting its output register, and
   ``enq_ready`` stays low while the handles waiting and the descriptors
-  accepted but not yet past their verdict would fill it;
+  accepted but not yet past their verdict would fill it, both counted in the
+  cycle before the slot, a handle that leaves in that cycle included;
 * a read of ``LINK_DEPTH`` needs the queue table's read port, once for each
   read;
 * a write of ``FLOW_PROFILE`` meets the meter read of a descriptor of the same
@@ -446,7 +447,8 @@ link's bucket would hold no debt. When a descriptor of wire size ``B`` is
 sent at time ``t`` (the time base in cycle 4 after the win)::
 
    E0   = t if the link is old, else E
-   base = E0 if (E0 - t) mod 2^21 is below 2^20 and not 0, else t
+   base = E0 if C is not 0 and (E0 - t) mod 2^21 is below 2^20 and not 0,
+          else t
    E    = base + B * C            (3 fraction bits kept)
    next = int(E) - 256 * tau      (mod 2^21)
 
@@ -457,13 +459,15 @@ takes the overhead for ``B`` from the link's word as read at the win. A link wit
 ``C = 0`` is unshaped. A link becomes old by the rule for flows, with the
 link epoch ``TIME[20:19]`` (2^19 cycles, 5.04 ms), and is old after a core
 reset. ``256 * tau + B * C`` must stay below 2^20 cycles for the largest
-wire size used on the link.
+wire size used on the link, with ``tau`` the larger of the link's burst at
+this send and at its previous send.
 
 Each port has a cost ``Cp`` and burst ``taup`` in the same units
 (``PORT_COST``, ``PORT_BURST``) and an empty time ``Ep``, which is held at
 the time base whenever it would fall behind. A descriptor sent on the port
 sets ``Ep = max(Ep, t) + B * Cp``. The port is in debt while
-``int(Ep) - TIME`` is above ``256 * taup``.
+``int(Ep) - TIME`` is above ``256 * taup``. ``256 * taup + B * Cp`` must stay
+below 2^20 cycles, as for links.
 
 Search and order
 ~~~~~~~~~~~~~~~~
@@ -474,12 +478,16 @@ written (cycle 7 after the win). Each port picks, among its candidates, the
 highest priority (``LINK_PRIORITY``, 0 is highest), and within that priority
 the first link after the last link that won on the port, in increasing link
 ID with wrap. One port wins in the first cycle of a slot, chosen in round
-robin after the last port that won, among the ports that have a candidate,
-whose ``pause`` was low in the previous cycle, that are not in debt, for
-which the output queue has room, and whose last win was at least 10 cycles
-earlier. The output queue holds 4 descriptors, counting its output register,
-and a port has room while the descriptors waiting and those won and not yet
-in it leave one place free.
+robin after the last port that won, among the ports that have a registered
+candidate, whose ``pause`` was low in the previous cycle, that were not in
+debt and had room in the output queue in that cycle, and whose last win was
+at least 10 cycles earlier. A link that reaches its time in cycle ``n`` can
+be its port's registered candidate from cycle ``n + 2``, and a descriptor
+accepted in cycle ``A`` into an empty link can win from cycle ``A + 10``.
+After a core reset each round robin starts as if port 7, and the last link
+of each port, had won last. The output queue holds 4 descriptors, counting
+its output register, and a port has room while the descriptors waiting and
+those won and not yet in it leave one place free.
 The winning link sends the oldest descriptor that it holds.
 
 Descriptors of one link leave in the order in which they were accepted. The
@@ -633,8 +641,8 @@ reset and its initialization sweep. Every flow then uses profile 0, whose
 reset values allow each flow about 3.3 Gb/s with bursts of 65,535 bytes. Every
 link and port is unshaped, has no depth limit and no overhead, and has
 priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
-first cycle after the core reset synchronizer releases, and a read returns its
-value in the core cycle in which the read is served.
+first cycle of the first slot after a core reset (see Handshakes), and a read
+returns its value in the core cycle in which the read is served.
 
 Bus responses
 ~~~~~~~~~~~~~
@@ -654,8 +662,9 @@ two-cycle ERROR response instead, and has no effect, when:
   sweep after it, and an access under way when ``rst_n`` falls.
 
 An ERROR response holds ``hreadyout`` low with ``hresp`` high for one cycle,
-then raises ``hreadyout`` with ``hresp`` still high. ``hrdata`` is 0 after an
-ERROR response or a write.
+then raises ``hreadyout`` with ``hresp`` still high. ``hrdata`` is 0 from the
+data phase of each sampled transfer until a read ends with OKAY, and keeps
+that read's data until the next sampled transfer.
 
 Resets
 ------
@@ -737,9 +746,11 @@ the order is free, either result is correct.
        ``LINK_DEPTH``, profiles, port costs and bursts, priorities)
      - A descriptor accepted before the address phase of the write uses the
        old value, and one accepted after the write's response uses the new
-       value. For one accepted in between the order is free. Traffic never
-       changes a configured value, and a configuration write never changes
-       a level, stamp, empty time or depth.
+       value. For one accepted in between the order is free. For link costs
+       and bursts, port costs and bursts and priorities, the win takes the
+       place of the acceptance. Traffic never changes a configured value, and
+       a configuration write never changes a level, stamp, empty time or
+       depth.
    * - A configuration read and traffic
      - ``LINK_DEPTH[25:16]`` is the depth at some cycle between the address
        phase and the response. Counters and ``TIME`` likewise.
@@ -755,10 +766,13 @@ the order is free, either result is correct.
    * - A write of ``TIME`` while traffic runs
      - A descriptor whose time is taken before the load uses the old time
        base, one after it the new. A load that moves the time base forward
-       by less than 2^20 cycles acts as an idle gap of that length. Any other
-       load affects only colors and departure times: a link or port can wait
-       up to 2^20 cycles and a flow can be taken as full, while every other
-       rule in this document still holds.
+       by less than ``2^20 - 256 * (tau + 1)`` cycles, with ``tau`` the
+       largest link burst in use, acts as an idle gap of that length. Any
+       other load affects only colors and departure times. It refills each
+       flow as if the flow had been idle for an arbitrary time, and can leave
+       each link's and port's empty time anywhere in the 2^21-cycle circle,
+       from where the rules above apply. A link or port can then wait up to
+       2^20 cycles. Every other rule in this document still holds.
    * - An epoch boundary or wrap while traffic runs
      - No effect beyond the rules above, at any idle time of a flow or link.
    * - A bus access and a core reset

@@ -55,8 +55,9 @@ Slots and throughput
 --------------------
 
 The core works in two-cycle slots. Phase A, the first cycle of a slot, is the
-first cycle after the synchronized core reset is released and every second
-cycle after it. Both ``htb_search`` and the core units keep this phase.
+cycle that begins at the second rising edge of ``clk`` after ``rst_n`` rises,
+when the synchronized core reset is released, and every second cycle after
+it. Both ``htb_search`` and the core units keep this phase.
 A descriptor is accepted only in phase A and a link wins only in phase A, so
 every table sees a fixed pattern of accesses in each slot.
 
@@ -307,10 +308,11 @@ Queues at the ports
 -------------------
 
 The release link has an output register and a 4-entry queue, 5 handles in
-all. ``enq_ready`` is raised in phase A only while the handles held plus the
-descriptors in cycles 1, 3 and 5 are fewer than 5, so every descriptor that
-might drop has a place. With ``rel_ready`` high a handle leaves in the cycle
-after it shows, which keeps one descriptor accepted every slot.
+all. ``enq_ready`` is raised in phase A only while, in the cycle before, the
+handles held (one that leaves in that cycle included) plus the descriptors in
+cycles 1, 3 and 5 are fewer than 5, so every descriptor that might drop has a
+place. With ``rel_ready`` high a handle leaves in the cycle after it shows,
+which keeps one descriptor accepted every slot.
 
 The output link has an output register and a 3-entry queue. A port is open
 only while the descriptors held, ``deq_valid`` and the wins in dequeue cycles
@@ -406,15 +408,21 @@ from 2^-12 byte per tick, 397 byte/s or 3.2 kb/s, to 256 bytes per tick,
 rate with 33% to spare. Bursts of up to 64 kbyte cover 210 us at 2.5 Gb/s and
 more at lower rates.
 
-A link cost ``C`` gives a rate of 104e6 / ``C`` byte/s. The largest cost,
-65,535/256 cycles per byte, gives 3.25 Mb/s. At 2.5 Gb/s ``C`` is about
-85/256 and the step to the next code is 1.2%, which the emulator sets to the
-nearest code. Links below 3.25 Mb/s are not covered. A debit must stay below
-2^20 cycles, together with the burst (``256 * tau + B * C < 2^20``): at the
-lowest rate that allows frames of up to 4,095 wire bytes, and a 9,000-byte
-frame needs at least 7.2 Mb/s. A 1,538-byte frame at 3.25 Mb/s takes
-3.8 ms, well within the timer's reach of 10.1 ms. The burst reaches 628 us of
-link time, 196 kbyte at 2.5 Gb/s.
+A link or port cost ``C`` gives a rate of 104e6 / ``C`` byte/s. The rate
+holds for links and ports with a burst of at least 1, and with a burst of 0
+each frame also waits about 6 cycles. Where ``B * C`` exceeds 2^19 cycles, a
+send can find its link old and forgive up to ``256 * tau`` cycles, so such a
+link keeps its rate only with a burst of 0. The largest cost, 65,535/256
+cycles per byte, gives 3.25 Mb/s. At 2.5 Gb/s ``C`` is about 85/256 and the
+step to the next code is 1.2%, which the emulator sets to the nearest code.
+Links below 3.25 Mb/s are not covered. A debit must stay below 2^20 cycles,
+together with the burst (``256 * tau + B * C < 2^20``, and
+``256 * taup + B * Cp < 2^20`` for a port), with a link's ``tau`` the larger
+of its burst at this send and at its previous send. At the lowest rate the
+limit allows frames of up to 4,095 wire bytes, and a 9,000-byte frame needs
+at least 7.2 Mb/s. A 1,538-byte frame at 3.25 Mb/s takes 3.8 ms, well within
+the timer's reach of 10.1 ms. The burst reaches 628 us of link time,
+196 kbyte at 2.5 Gb/s.
 
 Time stamps, empty times and timers all wrap. The age tags, the old bits and
 the sticky eligible flags make every idle time, however long, behave as the

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c863774..e9e8113 100644
+index f23b431..0e31737 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -547,32 +547,32 @@ and writing them has no effect.
+@@ -555,32 +555,32 @@ and writing them has no effect.
       - time base in cycles of ``clk``; a write loads it
     * - 0x0010
       - ``DROP_MALFORMED``
@@ -41,9 +41,9 @@ index c863774..e9e8113 100644
       - 0
       - output transfers
     * - 0x0100 + 16p
-@@ -636,6 +636,13 @@ priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
- first cycle after the core reset synchronizer releases, and a read returns its
- value in the core cycle in which the read is served.
+@@ -644,6 +644,13 @@ priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
+ first cycle of the first slot after a core reset (see Handshakes), and a read
+ returns its value in the core cycle in which the read is served.
  
 +A write of a counter loads it with the written data in the core cycle in which
 +the write is served, as a write of ``TIME`` loads the time base, and ends with
@@ -55,7 +55,7 @@ index c863774..e9e8113 100644
  Bus responses
  ~~~~~~~~~~~~~
  
-@@ -743,6 +750,19 @@ the order is free, either result is correct.
+@@ -754,6 +761,19 @@ the order is free, either result is correct.
     * - A configuration read and traffic
       - ``LINK_DEPTH[25:16]`` is the depth at some cycle between the address
         phase and the response. Counters and ``TIME`` likewise.
@@ -78,7 +78,7 @@ index c863774..e9e8113 100644
 diff --git a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -507,7 +507,7 @@
+@@ -515,7 +515,7 @@
       - a write of a priority of the group
     * - event counters
       - 6
@@ -87,7 +87,7 @@ diff --git a/doc/spec.rst b/doc/spec.rst
     * - link timers
       - 384
       - a timer write of the link
-@@ -555,6 +555,12 @@
+@@ -563,6 +563,12 @@
  placement, and chain 8 the fabric flops. No chain crosses a domain or ends on
  a synchronizer's first stage.
  

@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -533,8 +533,8 @@ and writing them has no effect.
+@@ -541,8 +541,8 @@ and writing them has no effect.
     * - 0x0000
       - ``ID``
       - RO
@@ -12,9 +12,9 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - 0x0004
       - ``STATUS``
       - RO
-@@ -636,6 +636,9 @@ priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
- first cycle after the core reset synchronizer releases, and a read returns its
- value in the core cycle in which the read is served.
+@@ -644,6 +644,9 @@ priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
+ first cycle of the first slot after a core reset (see Handshakes), and a read
+ returns its value in the core cycle in which the read is served.
  
 +The revision in ``ID[7:0]`` is 0x02 for Release 1.4. ``STATUS[1]`` reads 0
 +in this revision, whatever ``pause`` is.
