@@ -1879,7 +1879,7 @@ module htb_tb;
     // profile changes that take effect under traffic
     reg_write(addr_flow_profile(7), 0);
     repeat (1200) begin
-      if ($urandom_range(9) == 0)
+      if ($urandom_range(1))
         send(make(7, link, 64));
       else
         send(make($urandom_range(511, 32), random_link($urandom_range(7))));
