@@ -541,8 +541,8 @@ and writing them has no effect.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4854_4201
-     - block identifier
+     - 0x4854_4202
+     - [31:8] block identifier, [7:0] revision
    * - 0x0004
      - ``STATUS``
      - RO
@@ -555,32 +555,32 @@ and writing them has no effect.
      - time base in cycles of ``clk``; a write loads it
    * - 0x0010
      - ``DROP_MALFORMED``
-     - RO
+     - RW
      - 0
      - descriptors dropped as malformed
    * - 0x0014
      - ``DROP_RED``
-     - RO
+     - RW
      - 0
      - descriptors dropped as red
    * - 0x0018
      - ``DROP_LINK_FULL``
-     - RO
+     - RW
      - 0
      - descriptors dropped as link full
    * - 0x001C
      - ``DROP_POOL_FULL``
-     - RO
+     - RW
      - 0
      - descriptors dropped as pool full
    * - 0x0020
      - ``ACCEPTED``
-     - RO
+     - RW
      - 0
      - enqueue transfers
    * - 0x0024
      - ``SENT``
-     - RO
+     - RW
      - 0
      - output transfers
    * - 0x0100 + 16p
@@ -643,6 +643,16 @@ link and port is unshaped, has no depth limit and no overhead, and has
 priority 0. The counters are 32 bits and wrap. ``TIME`` counts from 0 in the
 first cycle of the first slot after a core reset (see Handshakes), and a read
 returns its value in the core cycle in which the read is served.
+
+The revision in ``ID[7:0]`` is 0x02. ``STATUS[1]`` reads 0
+in this revision, whatever ``pause`` is.
+
+A write of a counter loads it with the written data in the core cycle in which
+the write is served, as a write of ``TIME`` loads the time base, and ends with
+OKAY. An event of that counter in the same core cycle counts on top of the
+written value, so the counter then holds the data plus 1, modulo 2^32. No
+event is lost or counted twice. Software can thus zero or preset the
+statistics without a core reset.
 
 Bus responses
 ~~~~~~~~~~~~~
@@ -754,6 +764,19 @@ the order is free, either result is correct.
    * - A configuration read and traffic
      - ``LINK_DEPTH[25:16]`` is the depth at some cycle between the address
        phase and the response. Counters and ``TIME`` likewise.
+   * - A counter write and the events of that counter
+     - Each event belongs to one cycle of ``clk`` at the ports. A drop counts
+       in its verdict cycle, the sixth cycle after the enqueue transfer of its
+       descriptor, whatever ``rel_ready`` does, although its handle may leave
+       on ``rel_handle`` much later. ``ACCEPTED`` counts at the enqueue
+       transfer and ``SENT`` at the output transfer. An event before the
+       address phase of the write is overwritten by the written data, and an
+       event after the write's response counts on top of it. For an event in
+       between the order is free. A later read therefore returns the data
+       plus at least the events from the write's response to the read's
+       address phase, and at most those from the write's address phase to the
+       read's response. A write that ends with ERROR leaves the counter and
+       its events as they were.
    * - A change of a link's overhead while it holds descriptors
      - The meter charged each descriptor with the overhead read at its
        acceptance, and the link and port buckets charge it with the overhead

@@ -515,7 +515,7 @@ enable on ``scan_en``, 689 at 384 links:
      - a write of a priority of the group
    * - event counters
      - 6
-     - the event
+     - the event, or a write of the counter
    * - link timers
      - 384
      - a timer write of the link
@@ -562,6 +562,12 @@ holds while the links of a port are a multiple of 16.
 Scan is full. Chains 0 to 7 hold the core flops, balanced and stitched by
 placement, and chain 8 the fabric flops. No chain crosses a domain or ends on
 a synchronizer's first stage.
+
+The layout also holds 24 spare flops, one in each group of spare cells, for
+later fixes in the metal masks alone. They are on no chain and off the clock
+tree. Their clock, data, scan input and scan enable are tied low and their
+reset is held inactive, so they hold no state of the design and take no part
+in scan.
 
 Size
 ----
