@@ -227,17 +227,20 @@ at a time in acceptance order. A descriptor of the same flow may follow two
 cycles behind, before the one ahead has written back, so the meter forwards:
 
 * In cycle 3 a descriptor takes its elapsed time from the time of the same
-  flow's descriptor two cycles ahead (then in cycle 5), else four ahead (in
-  cycle 7), else from the stamp and tag read. Time is fixed at cycle 3, so the
-  products in cycle 4 never wait for a level.
+  flow's green or yellow descriptor two cycles ahead (then in cycle 5), else
+  four ahead (in cycle 7), else from the stamp and tag read. The one two
+  ahead is colored only late in that cycle, from the peak level that it
+  registers, so both elapsed times are formed and that color picks one. Time
+  is fixed at cycle 3, so the products in cycle 4 never wait for a level.
 * In cycle 5 it takes the levels that the same descriptor leaves, two ahead
-  (in cycle 7) or four ahead (in cycle 9).
+  (in cycle 7) or four ahead (in cycle 9), from the one whose time it took.
 
-A red descriptor writes nothing, but it still hands on its refilled levels,
-its time and the fraction bits that its products dropped, so the descriptor
-behind it gets exactly the sequential result. Malformed descriptors neither
-read, write nor forward. Add, cap, color and debit make a two-cycle loop over
-cycles 5 and 6.
+A red descriptor writes and hands on nothing, so the descriptor behind it is
+metered from the state that the red one started from, with its own profile
+and with the flow's old bit as it stands, which is the sequential result. A
+forwarded state carries no fraction bits, as the table's does not. Malformed
+descriptors neither read, write nor forward. Add, cap and the red compare make
+cycle 5, and the yellow compare, debit and write-back cycle 6.
 
 Each flow has an age tag in registers: the flow epoch (``TIME[23:22]``) of
 its last write-back and an old bit. At every change of the epoch, every tag
@@ -451,7 +454,11 @@ cycles of ``hclk``, and a table access a few more.
 
 Table accesses use the port 0 cycles of the schedule. A ``LINK_DEPTH`` read
 also needs the ``lq`` read port, which it gets in phase B of a slot in which
-no descriptor was accepted, so ``enq_ready`` is held low for one slot.
+no descriptor was accepted, so ``enq_ready`` is held low for one slot. The
+read takes the queue word written in its own cycle (a dequeue write-back) or in
+the next (the write of an admission that was in enqueue cycle 7), since the
+macro returns neither, so every admission and write-back before the read is
+counted.
 
 Resets
 ------
@@ -667,11 +674,15 @@ ss_100C_1v60 and 0.160 ns at ff_n40C_1v95 (run 12, ``make check-macro-slew``).
    * - Stage
      - Deepest logic
    * - enqueue 3
-     - bank select, wire size add, elapsed time subtract with forwarding
+     - bank select, wire size add, elapsed time subtracts, and the pick by
+       the red compare of the descriptor two ahead
    * - enqueue 4
      - 20 x 18 rate products
-   * - enqueue 5 and 6
-     - level add, cap, compare, debit and admission, a two-cycle loop
+   * - enqueue 5
+     - level add, cap and red compare, which also picks the elapsed time of
+       the descriptor two behind
+   * - enqueue 6
+     - yellow compare, debit and admission
    * - dequeue 0
      - port arbiter, candidate select and the route to the ``lq`` and ``lb``
        read addresses (about 5.5 ns planned)

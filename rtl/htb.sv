@@ -290,6 +290,7 @@ module htb #(
     .stage_metered (stage_metered),
     .stage_flow    (stage_flow),
     .wire_size     (stage_wire[6]),
+    .early_wire_size (stage_wire[5]),
     .profile_cir   (profile_cir),
     .profile_pir   (profile_pir),
     .profile_cbs   (profile_cbs),

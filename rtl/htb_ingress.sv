@@ -99,7 +99,7 @@ module htb_ingress #(
     return port;
   endfunction
 
-  assign link_checked = (stage_link[1] < 9'(NUM_LINKS))
+  assign link_checked = (10'(stage_link[1]) < 10'(NUM_LINKS))
                      && (egress_port == port_of_link(stage_link[1]));
 
   always_ff @(posedge clk) begin

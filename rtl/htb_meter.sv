@@ -13,6 +13,7 @@ module htb_meter (
   input  logic [9:1]        stage_metered,
   input  logic [9:1][8:0]   stage_flow,
   input  logic [14:0]       wire_size,
+  input  logic [14:0]       early_wire_size,
 
   input  logic [16*20-1:0]  profile_cir,
   input  logic [16*20-1:0]  profile_pir,
@@ -277,22 +278,31 @@ module htb_meter (
   end
 
   // forwarding from the same flow two and four cycles ahead
-  logic [5:3] forward_near;
-  logic [5:3] forward_far;
+  logic forward_near;
+  logic forward_far;
 
   always_ff @(posedge clk) begin
-    forward_near[3] <= stage_valid[4] && stage_metered[4] && stage_flow[4] == stage_flow[2];
-    forward_far[3] <= stage_valid[6] && stage_metered[6] && stage_flow[6] == stage_flow[2];
-    forward_near[5:4] <= forward_near[4:3];
-    forward_far[5:4] <= forward_far[4:3];
+    forward_near <= stage_valid[4] && stage_metered[4] && stage_flow[4] == stage_flow[2];
+    forward_far <= stage_valid[6] && stage_metered[6] && stage_flow[6] == stage_flow[2];
   end
 
   // cycle 3: bank select, elapsed time, profile
+  // A red descriptor changes nothing, so the one behind starts from the state that the red one
+  // started from: the last green or yellow descriptor ahead, else the table and the tag. The
+  // color of the one two ahead is known only late in this cycle, so both elapsed times are
+  // formed and that color picks one.
+  logic        red_early;
+  logic        near_red;
   logic [63:0] word;
   logic [15:0] table_stamp;
-  logic [17:0] last_time;
-  logic [17:0] elapsed;
   logic [3:0]  profile;
+  logic        take_near_3;
+  logic        take_far_3;
+  logic        far_written;
+  logic [17:0] other_time;
+  logic [17:0] near_elapsed;
+  logic [17:0] other_elapsed;
+  logic [17:0] elapsed;
   logic        old_3;
 
   assign word = raw_word[stage_flow[3][8]];
@@ -300,19 +310,23 @@ module htb_meter (
   assign table_stamp = {word[55:52], word[31:24], word[23:20]};
   assign profile = word[59:56];
 
-  always_comb begin
-    old_3 = 1'b0;
-    if (forward_near[3])
-      last_time = stage_time[5];
-    else if (forward_far[3])
-      last_time = stage_time[7];
-    else begin
-      last_time = {tag_epoch_3, table_stamp};
-      old_3 = tag_old_3;
-    end
-  end
+  assign far_written = forward_far && !near_red;
+  assign other_time = far_written ? stage_time[7] : {tag_epoch_3, table_stamp};
+  assign near_elapsed = time_now - stage_time[5];
+  assign other_elapsed = time_now - other_time;
 
-  assign elapsed = time_now - last_time;
+  assign take_near_3 = forward_near && !red_early;
+  assign take_far_3 = !take_near_3 && far_written;
+  assign elapsed = take_near_3 ? near_elapsed : other_elapsed;
+  assign old_3 = !take_near_3 && !far_written && tag_old_3;
+
+  logic [5:4]  take_near;
+  logic [5:4]  take_far;
+
+  always_ff @(posedge clk) begin
+    take_near <= {take_near[4], take_near_3};
+    take_far <= {take_far[4], take_far_3};
+  end
 
   logic        old_4;
   logic [17:0] committed_elapsed;
@@ -359,8 +373,6 @@ module htb_meter (
   logic [20:0] peak_refill;
   logic        committed_over;
   logic        peak_over;
-  logic [7:0]  committed_fraction;
-  logic [7:0]  peak_fraction;
   logic [15:0] committed_burst_5;
   logic [15:0] peak_burst_5;
   logic [19:0] table_committed_5;
@@ -371,8 +383,6 @@ module htb_meter (
     peak_refill <= peak_product[28:8];
     committed_over <= old_4 || overflows(committed_rate, committed_elapsed);
     peak_over <= old_4 || overflows(peak_rate, peak_elapsed);
-    committed_fraction <= committed_product[7:0];
-    peak_fraction <= peak_product[7:0];
     committed_burst_5 <= committed_burst_4;
     peak_burst_5 <= peak_burst_4;
     table_committed_5 <= table_committed_4;
@@ -380,84 +390,56 @@ module htb_meter (
   end
 
   // cycle 5: levels, capped at the bursts
-  // A red descriptor changes nothing in its flow, yet the one behind starts
-  // from its refilled levels and its time. The fraction that the red one
-  // truncated is carried into the next refill, so the sum stays exact.
-  logic        near_red;
   logic [19:0] near_committed;
   logic [19:0] near_peak;
-  logic [7:0]  near_committed_fraction;
-  logic [7:0]  near_peak_fraction;
-  logic        far_red;
   logic [19:0] far_committed;
   logic [19:0] far_peak;
-  logic [7:0]  far_committed_fraction;
-  logic [7:0]  far_peak_fraction;
-
-  logic        carry_in;
   logic [19:0] level_committed;
   logic [19:0] level_peak;
-  logic [7:0]  ahead_committed_fraction;
-  logic [7:0]  ahead_peak_fraction;
 
   always_comb begin
-    carry_in = 1'b0;
-    ahead_committed_fraction = '0;
-    ahead_peak_fraction = '0;
-    if (forward_near[5]) begin
-      carry_in = near_red;
+    if (take_near[5]) begin
       level_committed = near_committed;
       level_peak = near_peak;
-      ahead_committed_fraction = near_committed_fraction;
-      ahead_peak_fraction = near_peak_fraction;
-    end else if (forward_far[5]) begin
-      carry_in = far_red;
+    end else if (take_far[5]) begin
       level_committed = far_committed;
       level_peak = far_peak;
-      ahead_committed_fraction = far_committed_fraction;
-      ahead_peak_fraction = far_peak_fraction;
     end else begin
       level_committed = table_committed_5;
       level_peak = table_peak_5;
     end
   end
 
-  logic [8:0] committed_carry;
-  logic [8:0] peak_carry;
-
-  assign committed_carry = 9'(committed_fraction) + 9'(carry_in ? ahead_committed_fraction : 8'd0);
-  assign peak_carry = 9'(peak_fraction) + 9'(carry_in ? ahead_peak_fraction : 8'd0);
-
   function automatic logic [19:0] refill_level(input logic [19:0] level,
                                                input logic [20:0] refill,
-                                               input logic        carry,
                                                input logic        over,
                                                input logic [15:0] burst);
     logic [21:0] sum;
-    sum = 22'(level) + 22'(refill) + 22'(carry);
+    sum = 22'(level) + 22'(refill);
     if (over || sum >= {2'b00, burst, 4'd0})
       return {burst, 4'd0};
     return sum[19:0];
   endfunction
 
+  logic [19:0] next_committed;
+  logic [19:0] next_peak;
   logic [19:0] full_committed;
   logic [19:0] full_peak;
-  logic [7:0]  full_committed_fraction;
-  logic [7:0]  full_peak_fraction;
+
+  assign next_committed = refill_level(level_committed, committed_refill, committed_over, committed_burst_5);
+  assign next_peak = refill_level(level_peak, peak_refill, peak_over, peak_burst_5);
+  assign red_early = next_peak < {1'b0, early_wire_size, 4'd0};
 
   always_ff @(posedge clk) begin
-    full_committed <= refill_level(level_committed, committed_refill, committed_carry[8],
-                                   committed_over, committed_burst_5);
-    full_peak <= refill_level(level_peak, peak_refill, peak_carry[8], peak_over, peak_burst_5);
-    full_committed_fraction <= committed_carry[7:0];
-    full_peak_fraction <= peak_carry[7:0];
+    full_committed <= next_committed;
+    full_peak <= next_peak;
+    red <= red_early;
   end
 
   // cycle 6: color and debit
   logic [19:0] cost;
 
   assign cost = {1'b0, wire_size, 4'd0};
-  assign red = full_peak < cost;
   assign yellow = !red && full_committed < cost;
   assign post_committed = (red || yellow) ? full_committed : full_committed - cost;
   assign post_peak = red ? full_peak : full_peak - cost;
@@ -468,13 +450,8 @@ module htb_meter (
       near_red <= red;
       near_committed <= post_committed;
       near_peak <= post_peak;
-      near_committed_fraction <= full_committed_fraction;
-      near_peak_fraction <= full_peak_fraction;
-      far_red <= near_red;
       far_committed <= near_committed;
       far_peak <= near_peak;
-      far_committed_fraction <= near_committed_fraction;
-      far_peak_fraction <= near_peak_fraction;
     end
   end
 

@@ -408,6 +408,8 @@ module htb_queue #(
     end
   end
 
+  // An admission in enqueue cycle 7 at the issue writes its word only in the next cycle, which
+  // the read misses, so that write is snooped too.
   logic       cfg_snoop;
   logic [9:0] cfg_snoop_depth;
 
@@ -415,6 +417,9 @@ module htb_queue #(
     if (cfg_issue) begin
       cfg_bank <= cfg_lq_index[8];
       cfg_snoop <= lq_write_valid && lq_write_link == cfg_lq_index;
+      cfg_snoop_depth <= lq_write_word.depth;
+    end else if (cfg_stage[1] && lq_write_valid && lq_write_link == cfg_lq_index) begin
+      cfg_snoop <= 1'b1;
       cfg_snoop_depth <= lq_write_word.depth;
     end
   end

@@ -338,7 +338,7 @@ module htb_shaper #(
       port_wire_size <= wire_sum[14:0];
     end
     port_cost_4 <= port_cost[16*deq_stage_port[3] +: 16];
-    old_4 <= deq_stage_link[3] < 9'(NUM_LINKS) ? tag_old[deq_stage_link[3]] : 1'b1;
+    old_4 <= 10'(deq_stage_link[3]) < 10'(NUM_LINKS) ? tag_old[deq_stage_link[3]] : 1'b1;
     empty_time_4 <= empty_time_3;
     link_cost_4 <= link_cost_3;
     link_burst_4 <= link_burst_3;
