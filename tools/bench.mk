@@ -1,7 +1,7 @@
 # testbench runs in Verilator (as sign-off builds it) and in the four-state simulator
 
 BENCH_DIR ?= build/bench
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= build/src/design.json
 BENCH_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['bench']['files'][:2] + d['files'] + d['bench']['files'][2:]))")
 BENCH_RUNS = python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"
@@ -9,7 +9,7 @@ BENCH_PERIOD = +period_ns=9.615
 
 .PHONY: bench-verilator bench-sim gate-activity
 
-bench-verilator:
+bench-verilator: src
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --top-module htb_tb \
@@ -23,7 +23,7 @@ bench-verilator:
 	done
 	test ! -e $(BENCH_DIR)/failed || (rm -f $(BENCH_DIR)/failed; false)
 
-bench-sim:
+bench-sim: src
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	$(BENCH_RUNS) | while read -r args; do \
@@ -38,7 +38,7 @@ bench-sim:
 # into the design, with every built gate's share summed by its place in the hierarchy
 ACTIVITY_DIR = build/power
 
-gate-activity:
+gate-activity: src
 	mkdir -p $(ACTIVITY_DIR)
 	printf '%s\n' $(BENCH_CELLS)/primitives.v $(BENCH_CELLS)/sky130_fd_sc_hd.v $(BENCH_FILES) \
 	  tests/power/gate_activity.sv > $(ACTIVITY_DIR)/files.f

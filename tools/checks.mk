@@ -39,7 +39,6 @@ scan-shift: check-netlist
 # reset from an unknown state, on the RTL and the synthesized netlist
 XPROP_FILES ?= $(RTL)
 XPROP_NETLIST ?= $(SYNTH_DIR)/htb.v
-XPROP_DEFINES ?=
 
 reset-x: reset-x-rtl reset-x-netlist
 
@@ -47,7 +46,7 @@ reset-x-rtl:
 	mkdir -p $(CHECK_DIR)/xprop
 	printf '%s\n' $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/sram_model.sv \
 	  $(XPROP_FILES) tests/xprop/reset_x_tb.sv > $(CHECK_DIR)/xprop/rtl.f
-	$(SIMULATE) -f $(CHECK_DIR)/xprop/rtl.f -DFUNCTIONAL -DUNIT_DELAY= $(XPROP_DEFINES) --top reset_x_tb \
+	$(SIMULATE) -f $(CHECK_DIR)/xprop/rtl.f -DFUNCTIONAL -DUNIT_DELAY= --top reset_x_tb \
 	  > $(CHECK_DIR)/xprop/rtl.log 2>&1 || true
 	grep -v "warning" $(CHECK_DIR)/xprop/rtl.log | grep -v "^ " || true
 	grep -q '^XPROP PASS$$' $(CHECK_DIR)/xprop/rtl.log
@@ -57,7 +56,7 @@ reset-x-netlist:
 	mkdir -p $(CHECK_DIR)/xprop
 	printf '%s\n' $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/sram_model.sv \
 	  $(XPROP_NETLIST) tests/xprop/reset_x_tb.sv > $(CHECK_DIR)/xprop/netlist.f
-	$(SIMULATE) -f $(CHECK_DIR)/xprop/netlist.f -DFUNCTIONAL '-DUNIT_DELAY=#1' $(XPROP_DEFINES) -nospecify --top reset_x_tb \
+	$(SIMULATE) -f $(CHECK_DIR)/xprop/netlist.f -DFUNCTIONAL '-DUNIT_DELAY=#1' -nospecify --top reset_x_tb \
 	  > $(CHECK_DIR)/xprop/netlist.log 2>&1 || true
 	grep -v "warning" $(CHECK_DIR)/xprop/netlist.log | grep -v "^ " || true
 	grep -q '^XPROP PASS$$' $(CHECK_DIR)/xprop/netlist.log

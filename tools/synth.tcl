@@ -27,7 +27,7 @@ close $channel
 read_rtl -top htb {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -tries 4 -stages $out_dir/stages
 report_results
 write_netlist $out_dir/htb.v
 stat
