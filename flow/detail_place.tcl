@@ -20,6 +20,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlc
 }
 repair_timing -setup -setup_margin 0.0
 
+source flow/spares.tcl
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -61,6 +61,21 @@ extract
 report_scenes
 report_stage extracted
 
+# spare map, for later fixes in the metal masks alone
+set spare_rows {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+    lassign [$inst getLocation] x y
+    lappend spare_rows [format "%s\t%s\t%s\t%.3f\t%.3f" $group [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+set channel [open $::env(FLOW_DIR)/reports/spares.tsv w]
+puts $channel "# spare cells of the final layout, written by flow/eco.tcl"
+puts $channel "group\tcell\tmaster\tx_um\ty_um"
+puts $channel [join [lsort $spare_rows] \n]
+close $channel
+puts "spares: [llength $spare_rows] cells in the map"
+
 write_db $::env(FLOW_DIR)/11_eco.odb
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def

@@ -1,5 +1,5 @@
 include = "signoff/htb.limits.toml"
-design = "design.json"
+design = "$build/src/design.json"
 
 # a finished layout can be judged from a copy, with -D build=FOLDER
 [vars]
@@ -9,6 +9,11 @@ build = "build"
 synth = "$build/synth/htb.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
+
+# the spare cells' map, for later fixes in the metal masks alone
+[[rebuilt]]
+committed = "flow/spare_map.tsv"
+built = "$build/flow/reports/spares.tsv"
 
 [[mode]]
 name = "func"
@@ -73,8 +78,8 @@ reason = "held address, data and read data of a configuration access, taken only
 # coverage
 [[coverage.exclude]]
 module = "htb_shaper"
-text = ["deq_stage_link[3] < 9'(NUM_LINKS)"]
-reason = "the search names only links below NUM_LINKS, so the guard's other arm is reached only by the dequeue pipeline registers, which have no reset, before their first clock after power-on"
+text = ["10'(deq_stage_link[3]) < 10'(NUM_LINKS)"]
+reason = "the search names only links below NUM_LINKS, so the guard's other arm is reached only by the dequeue pipeline registers, which have no reset, before their first clock after power-on. At 512 links the guard always holds."
 
 # inputs that the function does not read
 [[allow]]

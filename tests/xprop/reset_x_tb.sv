@@ -1,7 +1,3 @@
-`ifndef ID_REVISION
-`define ID_REVISION 1
-`endif
-
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -17,7 +13,7 @@ module reset_x_tb;
   localparam int TRAFFIC = 64;
   localparam int DRAIN_CYCLES = 600;
   localparam int SEND_LIMIT = 100;
-  localparam bit [31:0] ID_VALUE = {24'h48_5442, 8'(`ID_REVISION)};
+  localparam bit [31:0] ID_VALUE = 32'h4854_4202;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
