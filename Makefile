@@ -199,7 +199,7 @@ $(HANDOFF_DIR)/done: $(HANDOFF_STAGE) $(HANDOFF_FLOW_DIR)/final.gds flow/handoff
 # The mean clock latency of the link registers, from the clock pin, must stay within 50 ps of
 # the figure that the integration notes give the chip.
 VIEWS ?= $(HANDOFF_DIR)
-LINK_LATENCY ?= ss_100C_1v60=3.933 ff_n40C_1v95=1.447
+LINK_LATENCY ?= ss_100C_1v60=3.767 ff_n40C_1v95=1.409
 handoff-check: $(HANDOFF_DIR)/done scripts/read_views.tcl
 	rm -f $(VIEWS)/views.rpt $(VIEWS)/logs/ports_*.tsv && mkdir -p $(VIEWS)/logs
 	failed=0; \

@@ -5,6 +5,20 @@ estimate_parasitics -placement
 # clock trees
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 
+# root at the pin
+# The tree builder places a root by its sinks, which can leave the clock port on a long wire. The
+# timing views model that wire poorly: with clk's root 170 um from its pin, the view read 19 ps
+# more setup slack than the block has at every input of clk. The root moves to its pin, which
+# delays every sink of the tree alike.
+set core [$block getCoreArea]
+foreach clock {clk hclk} {
+    set bterm [$block findBTerm $clock]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} { error "$clock drives [llength $loads] pins, not one root" }
+    set pin [$bterm getBBox]
+    [[lindex $loads 0] getInst] setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [$core yMin]
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,26 @@ source flow/load.tcl
 # Every switching port gets its own buffer, and repair builds the tree on scan_en.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Timing-driven placement leaves some input ports on a buffer of its own, placed by the logic far
+# from the pin, and buffer_ports keeps it. Such a buffer goes to its pin, and every input port's
+# net is kept from repair, so that each input drives one buffer beside its pin. A port on a long
+# wire makes the timing views optimistic: hwdata[11] was on 615 um of wire and its view read
+# 24 ps more hold slack than the block has. The clock ports root the trees and stay free.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+            set pin [$bterm getBBox]
+            $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [$core yMin]
+        }
+    }
+    $net setDoNotTouch 1
+}
 repair_design
 
 # setup before the tree
