@@ -277,6 +277,20 @@ chain-bad: $(SPARE_BAD_DIR)/chain_bad.odb
 	grep -q "^spare flop .*: SCD on" $(SPARE_BAD_DIR)/check.log
 	@echo "the chain trace failed on a spare flop in a chain, as it must"
 
+# the floorplan check must fail on the placed layout with one spare flop stitched into a chain
+$(SPARE_BAD_DIR)/placed_bad.def: $(FLOW_DIR)/5_detail_place.odb tests/spares/add_spares.tcl
+	mkdir -p $(@D)
+	IN_ODB=$< OUT_ODB=$(@:.def=.odb) OUT_DEF=$@ STITCH=1 $(call layout,tests/spares/add_spares.tcl) > $(@:.def=.log) 2>&1 \
+	  || { tail -3 $(@:.def=.log); exit 1; }
+	grep -E "^stitched" $(@:.def=.log)
+
+.PHONY: floorplan-spare-bad
+floorplan-spare-bad: $(SPARE_BAD_DIR)/placed_bad.def
+	if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$< > $(SPARE_BAD_DIR)/floorplan.log 2>&1; then \
+	  echo "the floorplan check passed a spare flop on a chain"; exit 1; fi
+	grep "FAIL spare flops" $(SPARE_BAD_DIR)/floorplan.log || { tail -5 $(SPARE_BAD_DIR)/floorplan.log; exit 1; }
+	@echo "the floorplan check failed on a spare flop in a chain, as it must"
+
 # everything from a clean checkout and the project's own checks, then the sign-off command and
 # the hand-off views, which take its parasitics, with their checks
 SIGNOFF_ARGS ?=

@@ -486,7 +486,8 @@ cases.
    * - M4
      - A red descriptor's levels are not handed on, so the one two behind
        takes time and levels from different descriptors.
-     - red descriptors forward their refill
+     - time and levels both from the last green or yellow descriptor ahead,
+       else from the table and the tag (R39)
      - ``test=meter``
    * - M5
      - A write-back of the whole meter word restores the old profile.

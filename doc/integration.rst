@@ -64,8 +64,8 @@ each direction with a maximum delay of one ``clk`` period, so no chip-level
 exception is needed beyond declaring the clocks asynchronous. In ``shift``
 both clock pins are driven at 25 MHz.
 
-The insertion delay below is measured on the final layout of Release 1.2
-(run 40) with the parasitics that sign-off extracts and times with. It
+The insertion delay below is measured on the final layout of Release 1.5
+(run 73) with the parasitics that sign-off extracts and times with. It
 counts from each clock pin, driven by a ``sky130_fd_sc_hd__buf_4`` as the
 constraints assume, to every sink. The delay of a sink is the midpoint of
 its early and late arrival, which takes out the 5% derates. It is the same
@@ -84,26 +84,27 @@ its outputs. ``make handoff`` prints these figures and writes them to
      - ss_100C_1v60, min / mean / max
      - ff_n40C_1v95, min / mean / max
    * - ``clk``
-     - 18,867 registers
-     - 3.645 / 3.925 / 4.139 ns
-     - 1.317 / 1.438 / 1.512 ns
+     - 18,803 registers
+     - 3.555 / 3.795 / 3.964 ns
+     - 1.276 / 1.438 / 1.494 ns
    * - ``clk``
      - 440 link registers, among them
-     - 3.696 / 3.948 / 4.112 ns
-     - 1.377 / 1.450 / 1.496 ns
+     - 3.641 / 3.767 / 3.893 ns
+     - 1.369 / 1.409 / 1.455 ns
    * - ``clk``
      - 28 clock pins of the 14 macros
-     - 3.451 / 3.620 / 3.900 ns
-     - 1.247 / 1.314 / 1.402 ns
+     - 3.424 / 3.666 / 3.815 ns
+     - 1.264 / 1.367 / 1.464 ns
    * - ``hclk``
      - 92 registers
-     - 0.648 / 0.651 / 0.653 ns
-     - 0.265 / 0.267 / 0.268 ns
+     - 0.551 / 0.554 / 0.556 ns
+     - 0.228 / 0.230 / 0.232 ns
 
 The port budgets count from the mean at the registers. They hold if the chip
 clocks the registers at the far end of each port that long after the
-block's clock pin, 3.920 ns at ss_100C_1v60 and 1.436 ns at ff_n40C_1v95
-for ``clk``. The link registers lie 13 ps and 11 ps later than that mean.
+block's clock pin, 3.795 ns at ss_100C_1v60 and 1.438 ns at ff_n40C_1v95
+for ``clk`` and 0.554 ns and 0.230 ns for ``hclk``. The link registers lie
+28 ps earlier than that mean at both corners.
 The timing views give the earliest and the latest derated arrival at the
 sinks as their clock tree paths.
 
@@ -138,11 +139,8 @@ inputs then gain 28 ps of hold margin and the link outputs lose it, so the
 worst link output keeps +0.178 ns of the +0.206 ns that the views give, and
 the worst link input has +0.176 ns. At ss_100C_1v60 the buffer manager's
 registers are 89 ps early, which costs the link outputs 89 ps of setup
-(+1.470 ns becomes +1.381 ns) and gives the inputs as much. The chip should
-be balanced to the figures of Release 1.1. ``make handoff-check`` fails if
-the mean delay of the link registers moves more than 50 ps from 3.933 ns and
-1.447 ns, so that a later layout either keeps these figures or states its
-own.
+(+1.470 ns becomes +1.381 ns) and gives the inputs as much. In Release 1.1
+the chip was balanced to that release's figures.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -156,10 +154,8 @@ For software, the six event counters (``DROP_MALFORMED`` to ``SENT``,
 0x0010 to 0x0024) become writable. A write loads the counter in the core
 cycle that serves it and ends with OKAY, and an event of that cycle counts on
 top of the written data. Every other register and response is unchanged.
-The interface specification of Release 1.2 gives the rule and the meeting
-point of a counter write with traffic; it is the released document with the
-patch ``eco/spec.patch`` applied, which ``make eco-src`` writes to
-``build/eco/src/doc``.
+The interface specification gives the rule (Registers) and the meeting
+point of a counter write with traffic (Meeting points).
 
 The clock tree's cells and places are unchanged, but the router moved the
 wires of 73 clock nets around the patch. The mean delay of the link
@@ -186,16 +182,14 @@ The latest link register moves from 4.079 ns to 4.112 ns at ss_100C_1v60.
 The 32 registers of ``SENT`` now count among the link registers, because
 ``deq_ready`` reaches them through the counter's adder, and a few ingress and
 release registers take their clock up to 0.15 ns later than in Release 1.1.
-The chip should balance to the figures of Release 1.2. ``make handoff-check``
-still holds the mean within 50 ps of Release 1.1's figures.
+In Release 1.2 the chip was balanced to these figures.
 
 At the ports, the new path from ``deq_ready`` to the ``SENT`` counter sets the
 link inputs' setup time at ss_100C_1v60 to 0.722 ns (0.282 ns in Release
 1.1), which leaves +0.125 ns of the 4.3 ns budget, and the link inputs' hold
 slack at ff_n40C_1v95 is +0.130 ns (+0.148 ns). The link outputs' latest
 clock-to-output at ss_100C_1v60 is 7.491 ns (7.375 ns), with +1.359 ns of
-slack (+1.470 ns). Every other port group moved by less than 10 ps. The
-section on timing at the ports gives the figures of Release 1.2.
+slack (+1.470 ns). Every other port group moved by less than 10 ps.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -238,8 +232,8 @@ follows:
 Every ``clk`` register is at least 20 ps later at ss_100C_1v60, and a few
 release and timer registers up to 0.18 ns; ``hclk`` moved less than 1 ps.
 With its 440 link registers, the ``SENT`` counter's included, Release 1.3's
-own mean is 3.973 ns and 1.456 ns. The chip should balance to these figures.
-``make handoff-check`` still holds the mean within 50 ps of Release 1.1's.
+own mean is 3.973 ns and 1.456 ns. In Releases 1.3 and 1.4 the chip was
+balanced to these figures.
 
 The abstract has the same size, obstructions and pin shapes as Release 1.1's
 (274 pins). At the ports, the link inputs' setup slack through the views at
@@ -262,17 +256,83 @@ obstructions are equal to its.
 The clock delay of the registers is Release 1.3's: the 440 link registers'
 mean is 3.9727 ns at ss_100C_1v60 and 1.4559 ns at ff_n40C_1v95 as before,
 the mean over every ``clk`` register moved -0.1 ps and no register more than
-+1.6 ps (``make metal-views``, run 63). Through the views, the link inputs
-have +0.167 ns of setup at ss_100C_1v60 and +0.131 ns of hold at
-ff_n40C_1v95, and the link outputs +1.323 ns of setup, as in Release 1.3, so
-the chip keeps its balance and budgets.
++1.6 ps (run 63). Through the views, the link inputs have +0.167 ns of setup
+at ss_100C_1v60 and +0.131 ns of hold at ff_n40C_1v95, and the link outputs
++1.323 ns of setup, as in Release 1.3, so Release 1.3's balance and budgets
+hold for it. Release 1.4 uses two spare cells of Release 1.3's group 11
+(``spare_11_nor0`` and ``spare_11_inv0``) and ties one input of a start cell
+to ``spare_11_lo``.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout from the RTL, made by the flow and not patched
+into an earlier layout. Its RTL holds the writable event counters of
+Release 1.2 and the revision of Release 1.4 (``ID`` reads 0x4854_4202 and
+``STATUS[1]`` reads 0), and three mends. The meter takes no state from a
+red descriptor ahead, a read of ``LINK_DEPTH`` includes an admission written
+in the cycle after its issue, and the link-ID compares are wide enough for a
+build with 512 links (the block is built with 384). For software it is
+Release 1.4 with these mends, as the interface specification states. The
+flow places the 24 spare groups itself (see Spare cells). The outline, pins,
+pin order, supply straps and macros are those of Release 1.1, and the
+abstract has the same size, obstructions and pin shapes (274 pins).
+
+The clock tree is built anew, with its roots at the clock pins. Measured as
+in the table above, the mean delay moves as follows from Release 1.4, whose
+layout is Release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Mean ``clk`` delay
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Release 1.4 (run 63), 440 link registers
+     - 3.9727 ns
+     - 1.4559 ns
+   * - Release 1.5 (run 73), 440 link registers
+     - 3.7675 ns
+     - 1.4094 ns
+   * - change
+     - -205.2 ps
+     - -46.5 ps
+   * - Release 1.4, all 18,867 ``clk`` registers
+     - 3.951 ns
+     - 1.445 ns
+   * - Release 1.5, all 18,803 ``clk`` registers
+     - 3.795 ns
+     - 1.438 ns
+
+The slow corner moves by more than the 50 ps that ``make handoff-check``
+allows, and the fast corner by less. A chip balanced to the figures of
+Release 1.4 clocks the buffer manager's registers 205 ps late at
+ss_100C_1v60 and 46 ps late at ff_n40C_1v95 against the block's link
+registers. At ss_100C_1v60 the link inputs then lose 205 ps of setup, so the
+worst link input keeps +0.258 ns of the +0.463 ns that the views give, and
+the link outputs gain as much (+1.669 ns becomes +1.874 ns). At ff_n40C_1v95
+the link inputs gain 46 ps of hold (+0.080 ns becomes +0.127 ns) and the
+link outputs lose it (+0.298 ns becomes +0.251 ns). The other margins of the
+link ports move by the same amounts and keep at least +0.70 ns. No margin
+turns negative, but the chip must be balanced to the figures of Release 1.5,
+3.767 ns and 1.409 ns, which ``make handoff-check`` holds within 50 ps
+(``LINK_LATENCY``).
+
+Through the views, the link inputs have +0.463 ns of setup at ss_100C_1v60
+(Release 1.4 +0.167 ns) and +0.080 ns of hold at ff_n40C_1v95 (+0.131 ns),
+and the link outputs +1.669 ns of setup (+1.323 ns). The section on timing
+at the ports gives every port group.
 
 Spare cells
-^^^^^^^^^^^
+-----------
 
-The layout holds 24 groups of spare cells for fixes in the metal masks
-alone. ``eco/spare_map.tsv`` lists every spare cell with its group, name,
-master and origin (lower left, in um, in the DEF's coordinates). Each group
+The layout holds 24 groups of spare cells, ``spare_00_`` to ``spare_23_``,
+for fixes in the metal masks alone. The flow places them at detailed
+placement, and none is used. Its last stage writes the map of every spare
+cell, with its group, name, master and origin (lower left, in um, in the
+DEF's coordinates), to ``build/flow/reports/spares.tsv``, and sign-off holds
+the committed copy ``flow/spare_map.tsv`` equal to it. Each group
 ``spare_<group>_`` has these cells:
 
 .. list-table::
@@ -307,30 +367,30 @@ master and origin (lower left, in um, in the DEF's coordinates). Each group
      - ``sky130_fd_sc_hd__conb_1``
      - drives ``spare_<group>_lo`` (LO) and ``spare_<group>_hi`` (HI)
 
+In all there are 264 spare cells: 48 inverters, 48 NAND2, 48 NOR2, and 24
+each of AOI21, OAI21, mux, flop and tie cell.
+
 Outputs are unconnected. A fix cuts an input from the group's ``_lo`` net
 and wires it to the new source, and wires the output to its load, all in the
 metal layers. The groups sit on a grid of 9 by 3 points, 360.1 um by
 363.2 um apart, over the standard-cell area below the upper macro rows, less
-the three points in the link queue macros' channel; no standard cell there
-lies more than 363 um from a group, along and across the rows. Cells in the
+the three points in the link queue macros' channel. No standard cell of that
+area lies more than 362 um from a group, along and across the rows, but for
+the 527 cells in that channel, which lie up to 706 um away. Cells in the
 channels between the upper macros can be up to 1,592 um away. A spare flop
 used as a register must take its clock from a leaf of the ``clk`` or
 ``hclk`` tree, and its timing and the tree's skew must then be checked
 again. The spare flops are on no scan chain.
 
-Release 1.4 uses two spare cells of group 11, ``spare_11_nor0`` and
-``spare_11_inv0`` (``eco/metal/spare_map.tsv`` gives each spare's use), and
-ties one input of a start cell to ``spare_11_lo``. Group 11 has left two NAND2,
-one NOR2, one inverter, the AOI21, the OAI21, the mux, the flop and the tie
-cell; the other 23 groups are whole. In all, 262 spare cells are left, the 24 tie cells included: 47
-inverters, 48 NAND2, 47 NOR2, 24 each of AOI21, OAI21, mux and flop.
-
 A later fix in the metal masks alone follows Release 1.4's procedure. The
 change is written as a script of ``connect CELL PIN NET`` lines in the form of
 ``eco/metal/change.tcl``, with the copy's RTL and testbench as patches, and
-``make metal METAL_CHANGE=...`` runs it: the feasibility map, the edit with
-its refusals, the routing of the changed nets alone with every other net held
-and the keep-out rings round the trunk, and the read-back. The spares are the
+the metal stage (``make metal METAL_CHANGE=...``) runs it: the feasibility
+map, the edit with its refusals, the routing of the changed nets alone with
+every other net held and the keep-out rings round the trunk, and the
+read-back. That stage is in the Makefile of Release 1.4 (commit ``bf2734b``),
+where it starts from Release 1.3's layout and spare map, so it must be given
+Release 1.5's layout and map before it can serve a fix. The spares are the
 smallest drives: at ss_100C_1v60 an ``inv_1`` takes 0.7 to 1.2 ns to drive the
 360 um between groups, and an ``o21ai_0`` may drive only about 27 fF. A term
 that must cross the die in one cycle is better made in the base layers.
@@ -380,9 +440,8 @@ met5 straps, where the chip's met5 straps must land. They run east to west
 from x = 10.12 um to 3,250.82 um and are 1.6 um wide. The straps of each net
 repeat every 54.4 um, and each ``vssd1`` strap lies 27.2 um above a
 ``vccd1`` strap. The positions below are the strap centres in the block's
-coordinates, as the abstracts of Release 1.0 (run 14) and Release 1.1
-(run 22) give them. Every pin shape is the same in both, and only the
-antenna figures of the signal pins differ.
+coordinates, as the abstract of Release 1.5 (run 73) gives them. They are
+the same in every release.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +467,9 @@ Under them are met4 straps at 55.2 um and the met1 rails. Each macro's met4
 ring is tied to the met5 straps that cross it.
 
 The block holds its own static IR drop within 3% of each rail, taking each
-macro at 4 mW, and the release sign-off measured 0.06% (1.09 mV) on each
-rail with the straps fed at their pins (record 09). In the chip the drop of
-the chip's grid down to the block's straps adds to this, so the chip must
+macro at 4 mW, and the sign-off of Release 1.0 measured 0.06% (1.09 mV) on
+each rail with the straps fed at their pins (record 09). In the chip the drop
+of the chip's grid down to the block's straps adds to this, so the chip must
 share the 3% between the levels.
 
 Timing at the ports
@@ -452,7 +511,11 @@ Timing at the ports
 
 Port registers are clocked from the same tree as the core, so the skew at the
 pins is within the tree's own skew. The drive assumed at every input is a
-``sky130_fd_sc_hd__buf_4`` and the load at every output 10 fF.
+``sky130_fd_sc_hd__buf_4`` and the load at every output 10 fF. The root of
+each clock tree sits at its clock pin, and every other input port drives a
+single buffer placed beside its pin. The flow places them so because a
+timing view takes the wire from a port as a lumped load, and a port on a
+long wire would read more slack through the view than the block has.
 
 Every arc of a timing view holds the block's own derates, the same 5% that
 sign-off applies. The setup and hold arcs come from the timer with the
@@ -473,10 +536,9 @@ The views leave out the constraints' exceptions that name a clock as their
 end. These are the bounds of the clock crossings inside the block, and no
 port arc crosses between the clocks.
 
-The table below gives the port timing of the hand-off views of Release 1.1's
-layout (run 22), as ``make handoff-check`` reads them back. Release 1.2's
-differ only as its section under Clocks states, and ``make handoff-check``
-writes them to ``build/handoff/views.rpt``. Each view is read
+The table below gives the port timing of the hand-off views of Release 1.5's
+layout (run 73), as ``make handoff-check`` reads them back and writes them to
+``build/handoff/views.rpt``. Each view is read
 alone into a wrapper netlist with the mode's clocks at its ports, driven as
 the inputs are. The budgets are set as external delays from a virtual clock,
 whose latency is the arrival at the block's clock pin plus the mean register
@@ -500,148 +562,148 @@ inputs (``enq_data[63:54]`` and ``htrans[0]``) have no arc and are left out.
      - Hold slack (ns)
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ss_100C_1v60
-     - 0.282
-     - 3.115
+     - 0.527
+     - 3.063
      - 4.3
-     - 0.580
-     - 0.582
+     - 0.463
+     - 0.496
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ss_100C_1v60
-     - 7.375
-     - 4.992
+     - 7.078
+     - 5.229
      - 4.3
-     - 1.470
-     - 0.710
+     - 1.669
+     - 1.054
    * - ``pause[*]`` in
      - ss_100C_1v60
-     - -1.551
-     - 2.884
+     - -1.299
+     - 3.035
      - 5.2
-     - 1.535
-     - 0.793
+     - 1.414
+     - 0.536
    * - AHB-Lite in
      - ss_100C_1v60
-     - 3.123
-     - -0.153
+     - 3.860
+     - -0.248
      - 8.0
-     - 7.562
-     - 0.743
+     - 6.929
+     - 0.741
    * - AHB-Lite out
      - ss_100C_1v60
-     - 3.114
-     - 2.112
+     - 3.359
+     - 1.966
      - 8.0
-     - 8.962
-     - 1.307
+     - 8.662
+     - 1.219
    * - ``hresetn`` release
      - ss_100C_1v60
-     - 1.433
-     - -0.182
+     - 1.443
+     - -0.359
      - 8.0
-     - 9.256
-     - 0.763
+     - 9.347
+     - 0.841
    * - ``scan_in``, chains 0 to 7
      - ss_100C_1v60
-     - -0.868
-     - 3.213
+     - -1.492
+     - 3.166
      - 4.3
-     - 1.752
-     - 0.467
+     - 2.505
+     - 0.401
    * - ``scan_out``, chains 0 to 7
      - ss_100C_1v60
-     - 7.252
-     - 5.324
+     - 7.274
+     - 5.237
      - 4.3
-     - 1.593
-     - 1.042
+     - 1.473
+     - 1.062
    * - ``scan_in``, chain 8
      - ss_100C_1v60
-     - 0.569
-     - -0.136
+     - 0.670
+     - -0.251
      - 8.0
-     - 10.114
-     - 0.727
+     - 10.112
+     - 0.744
    * - ``scan_out``, chain 8
      - ss_100C_1v60
-     - 2.828
-     - 2.459
+     - 2.960
+     - 2.523
      - 8.0
-     - 9.248
-     - 1.655
+     - 9.062
+     - 1.775
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ff_n40C_1v95
-     - -0.103
-     - 1.176
+     - 0.010
+     - 1.237
      - 4.3
-     - 3.601
-     - 0.148
+     - 3.484
+     - 0.080
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ff_n40C_1v95
-     - 2.540
-     - 1.811
+     - 2.481
+     - 1.919
      - 4.3
-     - 3.889
-     - 0.206
+     - 3.961
+     - 0.298
    * - ``pause[*]`` in
      - ff_n40C_1v95
-     - -0.642
-     - 1.099
+     - -0.622
+     - 1.180
      - 5.2
-     - 3.250
-     - 0.216
+     - 3.227
+     - 0.141
    * - AHB-Lite in
      - ff_n40C_1v95
-     - 0.793
-     - 0.031
+     - 1.169
+     - -0.005
      - 8.0
-     - 10.315
-     - 0.181
+     - 9.978
+     - 0.180
    * - AHB-Lite out
      - ff_n40C_1v95
-     - 1.070
-     - 0.769
+     - 1.157
+     - 0.704
      - 8.0
-     - 10.608
-     - 0.409
+     - 10.502
+     - 0.363
    * - ``hresetn`` release
      - ff_n40C_1v95
-     - 0.531
-     - -0.078
+     - 0.555
+     - -0.145
      - 8.0
-     - 10.578
-     - 0.286
+     - 10.592
+     - 0.315
    * - ``scan_in``, chains 0 to 7
      - ff_n40C_1v95
-     - -0.445
-     - 1.174
+     - -0.686
+     - 1.219
      - 4.3
-     - 3.952
-     - 0.143
+     - 4.190
+     - 0.097
    * - ``scan_out``, chains 0 to 7
      - ff_n40C_1v95
-     - 2.562
-     - 1.912
+     - 2.645
+     - 1.939
      - 4.3
-     - 3.867
-     - 0.306
+     - 3.797
+     - 0.317
    * - ``scan_in``, chain 8
      - ff_n40C_1v95
-     - 0.110
-     - 0.016
+     - 0.148
+     - -0.028
      - 8.0
-     - 10.997
-     - 0.196
+     - 10.995
+     - 0.203
    * - ``scan_out``, chain 8
      - ff_n40C_1v95
-     - 0.990
-     - 0.860
+     - 1.024
+     - 0.878
      - 8.0
-     - 10.687
-     - 0.500
+     - 10.635
+     - 0.536
 
 The ``shift`` views give every port the same setup, hold and clock-to-output
 times as the ``func`` views. Against the 8 ns budgets of ``shift`` the least
-setup slack is +26.354 ns (link inputs at ss_100C_1v60), and each hold slack
+setup slack is +26.237 ns (link inputs at ss_100C_1v60), and each hold slack
 equals that of ``func``. ``hresetn`` is held inactive in ``shift``.
 
 ``make handoff-compare`` times the same ports in the block's own timing, flat,
@@ -650,10 +712,8 @@ sign-off does. For each port it takes the worst path that starts or ends at
 the port and compares its slack with the slack through the view. A positive
 difference means that the view reads more slack than the block has, so the
 view is optimistic there. The table gives the worst slack of each group on
-both sides and their difference, for Release 1.1's layout (run 22). On
-Release 1.2's layout (run 40) the views read at most 8 ps more slack than the
-block (the ``pause`` and scan inputs), and ``build/handoff/compare.rpt``
-holds that comparison.
+both sides and their difference, for Release 1.5's layout (run 73), as
+``make handoff-compare`` writes them to ``build/handoff/compare.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -669,175 +729,176 @@ holds that comparison.
      - Difference (ns)
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ss_100C_1v60
-     - 0.581
-     - 0.574
-     - +0.007
-     - 0.582
-     - 0.589
-     - -0.007
+     - 0.463
+     - 0.460
+     - +0.003
+     - 0.496
+     - 0.499
+     - -0.004
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ss_100C_1v60
-     - 1.470
-     - 1.723
-     - -0.253
-     - 0.710
-     - 0.790
-     - -0.080
+     - 1.669
+     - 1.755
+     - -0.086
+     - 1.054
+     - 1.180
+     - -0.126
    * - ``pause[*]`` in
      - ss_100C_1v60
-     - 1.535
-     - 1.528
-     - +0.007
-     - 0.793
-     - 0.801
-     - -0.008
+     - 1.414
+     - 1.411
+     - +0.004
+     - 0.536
+     - 0.539
+     - -0.003
    * - AHB-Lite in
      - ss_100C_1v60
-     - 7.562
-     - 7.560
-     - +0.002
+     - 6.929
+     - 6.926
+     - +0.003
+     - 0.741
      - 0.743
-     - 0.745
-     - -0.002
+     - -0.003
    * - AHB-Lite out
      - ss_100C_1v60
-     - 8.962
-     - 9.037
-     - -0.075
-     - 1.307
-     - 1.363
-     - -0.055
+     - 8.662
+     - 8.732
+     - -0.070
+     - 1.218
+     - 1.282
+     - -0.063
    * - ``hresetn`` release
      - ss_100C_1v60
-     - 9.256
-     - 9.254
-     - +0.002
-     - 0.763
-     - 0.765
-     - -0.002
+     - 9.347
+     - 9.344
+     - +0.003
+     - 0.841
+     - 0.844
+     - -0.003
    * - ``scan_in``, chains 0 to 7
      - ss_100C_1v60
-     - 1.752
-     - 1.745
-     - +0.007
-     - 0.467
-     - 0.474
-     - -0.007
+     - 2.505
+     - 2.502
+     - +0.003
+     - 0.401
+     - 0.404
+     - -0.003
    * - ``scan_out``, chains 0 to 7
      - ss_100C_1v60
-     - 1.593
-     - 1.689
-     - -0.096
-     - 1.042
-     - 1.325
-     - -0.283
+     - 1.473
+     - 1.559
+     - -0.086
+     - 1.062
+     - 1.233
+     - -0.172
    * - ``scan_in``, chain 8
      - ss_100C_1v60
-     - 10.114
      - 10.112
+     - 10.109
      - +0.002
-     - 0.727
-     - 0.729
-     - -0.002
+     - 0.745
+     - 0.747
+     - -0.003
    * - ``scan_out``, chain 8
      - ss_100C_1v60
-     - 9.248
-     - 9.307
-     - -0.059
-     - 1.655
-     - 1.709
-     - -0.055
+     - 9.062
+     - 9.134
+     - -0.072
+     - 1.775
+     - 1.838
+     - -0.063
    * - ``enq_*``, ``rel_*``, ``deq_*`` in
      - ff_n40C_1v95
-     - 3.601
-     - 3.598
-     - +0.003
-     - 0.148
-     - 0.151
-     - -0.003
+     - 3.485
+     - 3.484
+     - +0.001
+     - 0.080
+     - 0.081
+     - -0.001
    * - ``enq_*``, ``rel_*``, ``deq_*`` out
      - ff_n40C_1v95
-     - 3.889
-     - 3.925
-     - -0.035
-     - 0.206
-     - 0.234
-     - -0.028
+     - 3.961
+     - 4.028
+     - -0.067
+     - 0.298
+     - 0.342
+     - -0.044
    * - ``pause[*]`` in
      - ff_n40C_1v95
-     - 3.250
-     - 3.246
-     - +0.004
-     - 0.216
-     - 0.220
-     - -0.004
+     - 3.227
+     - 3.226
+     - +0.001
+     - 0.141
+     - 0.142
+     - -0.001
    * - AHB-Lite in
      - ff_n40C_1v95
-     - 10.315
-     - 10.314
+     - 9.978
+     - 9.977
      - +0.001
-     - 0.181
+     - 0.180
      - 0.182
      - -0.001
    * - AHB-Lite out
      - ff_n40C_1v95
-     - 10.608
-     - 10.631
-     - -0.024
-     - 0.409
-     - 0.430
-     - -0.021
+     - 10.502
+     - 10.524
+     - -0.022
+     - 0.363
+     - 0.382
+     - -0.019
    * - ``hresetn`` release
      - ff_n40C_1v95
-     - 10.578
-     - 10.577
+     - 10.592
+     - 10.591
      - +0.001
-     - 0.286
-     - 0.287
+     - 0.315
+     - 0.317
      - -0.001
    * - ``scan_in``, chains 0 to 7
      - ff_n40C_1v95
-     - 3.952
-     - 3.949
-     - +0.004
-     - 0.143
-     - 0.147
-     - -0.004
+     - 4.190
+     - 4.189
+     - +0.001
+     - 0.097
+     - 0.099
+     - -0.001
    * - ``scan_out``, chains 0 to 7
      - ff_n40C_1v95
-     - 3.867
-     - 3.903
-     - -0.035
-     - 0.306
-     - 0.335
-     - -0.028
+     - 3.797
+     - 3.864
+     - -0.067
+     - 0.317
+     - 0.348
+     - -0.031
    * - ``scan_in``, chain 8
      - ff_n40C_1v95
-     - 10.997
-     - 10.996
+     - 10.995
+     - 10.994
      - +0.001
-     - 0.196
-     - 0.197
+     - 0.203
+     - 0.205
      - -0.001
    * - ``scan_out``, chain 8
      - ff_n40C_1v95
-     - 10.687
-     - 10.710
-     - -0.023
-     - 0.500
-     - 0.520
-     - -0.021
+     - 10.635
+     - 10.657
+     - -0.022
+     - 0.536
+     - 0.555
+     - -0.019
 
-The ``shift`` rows give the same differences. The inputs agree within 8 ps
-on both sides, and the views read up to 7 ps more setup slack at the inputs
-at ss_100C_1v60. The outputs read 21 to 253 ps less slack through the views,
-so the views are pessimistic there, and the block's own timing is the
-optimistic side. The timer credits an output path with the clock tree that
-its register shares with the reference register of the budget, although the
-register at the far end of the port is clocked through the chip's tree. The
-view has no such common path, and its slacks are the ones that the chip will
-see. The check allows a view 10 ps of optimism on any port. Release 1.0's
-layout (run 14, record 11) gave differences of the same kind, at most +6 ps.
+The ``shift`` rows give the same differences. Every input port agrees within
+4 ps on both sides. The views read at most 4 ps more setup slack than the block
+(the link and ``pause`` inputs at ss_100C_1v60) and nowhere more hold slack.
+The output groups read 19 to 172 ps less slack through the views, and single
+output ports up to 297 ps less (a scan output's setup at ss_100C_1v60), so the
+views are pessimistic there, and the block's own timing is the optimistic
+side. The timer credits an output path with the clock tree that its register
+shares with the reference register of the budget, although the register at the
+far end of the port is clocked through the chip's tree. The view has no such
+common path, and its slacks are the ones that the chip will see. The check
+allows a view 10 ps of optimism on any port.
 
 Macros
 ------
@@ -850,27 +911,21 @@ therefore rest on that view and are estimates.
 
 The view's tables end at 0.04 ns of input slew. Every macro input pin but
 the clocks is held to 0.5 ns of slew, the view's default limit, at both
-corners. The worst slew at these pins in run 22 is 0.372 ns at
-ss_100C_1v60 and 0.166 ns at ff_n40C_1v95 (``make check-macro-slew``).
+corners. The worst slew at these pins in run 73 is 0.347 ns at
+ss_100C_1v60 and 0.163 ns at ff_n40C_1v95 (``make check-macro-slew``).
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff`` from the ECO's
-final database (Release 1.2) and the parasitics of the sign-off run of the
-same layout, which ``make signoff`` makes first. ``make release-handoff``
-writes Release 1.1's views into ``build/handoff-1.1`` the same way, and
-``make eco-views`` compares the two abstracts and the clock delay of each
-register. It matches the registers of both layouts by name in ``func`` at
-both corners, and fails if the mean delay of the common link registers, or of
-the common registers of either clock, moves by more than 5 ps, or if one
-such register moves by more than 10 ps. Each timing view is written in a
-session of its own, with the libraries of one corner and the constraints of
-one mode, so that the fast views keep their own clock-to-output. The constraints are read
-without their driving cells, which the level above supplies, and their
-derates are then put into the delay arcs as described under Timing at the
-ports. The abstract obstructs met1 to met4 over the whole block and leaves
-met5 open, but for the supply pins.
+``make handoff`` writes every view into ``build/handoff`` from the flow's
+final database (``build/flow/11_eco.odb``) and the parasitics of the layout's
+sign-off run, which ``make signoff`` makes first. Each timing view is written
+in a session of its own, with the libraries of one corner and the constraints
+of one mode, so that the fast views keep their own clock-to-output. The
+constraints are read without their driving cells, which the level above
+supplies, and their derates are then put into the delay arcs as described
+under Timing at the ports. The abstract obstructs met1 to met4 over the whole
+block and leaves met5 open, but for the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +947,7 @@ met5 open, but for the supply pins.
      - ``htb_func_ss_100C_1v60.lib``, ``htb_func_ff_n40C_1v95.lib``,
        ``htb_shift_ss_100C_1v60.lib``, ``htb_shift_ff_n40C_1v95.lib``
    * - netlist
-     - routed netlist after the ECO, with scan chains
+     - routed netlist of the final layout, with scan chains and spare cells
      - ``htb.v``
    * - SPEF
      - the parasitics that sign-off extracts and times with, at the slow
@@ -919,12 +974,12 @@ met5 open, but for the supply pins.
        before its obstructions are trimmed
      - ``logs/``
 
-The parasitics are taken from ``build/signoff/htb_eco/parasitics``, or from
-the sign-off run that ``SIGNOFF_OUT`` names. ``make handoff`` refuses them unless
+The parasitics are taken from ``build/signoff/htb/parasitics``, or from the
+sign-off run that ``SIGNOFF_OUT`` names. ``make handoff`` refuses them unless
 that run's ``report.json`` records the checksum of the same ``final.def``.
 Where no run has written them, it runs sign-off's extraction alone
-(``signoff run signoff/htb_eco.toml --only parasitics``), which took 5
-minutes on three cores for Release 1.1.
+(``signoff run signoff/htb.toml --only parasitics``), which took 5 minutes on
+three cores for Release 1.1.
 
 ``make handoff-check`` adds ``views.rpt``, the table of the section on
 timing at the ports, and the wrapper netlists, the slack of each port and
@@ -948,10 +1003,6 @@ ss_100C_1v60 whose delay arcs lacked the derates, on 252 port slacks up to
 ``report.json``. The check of the views against the port budgets was also
 seen to fail before, on a view that lacked the setup arc of ``pause[3]`` and
 on a deleted view. CI repeats the comparison on a view without derates.
-``make eco-views-bad`` compares the ECO's views with copies of themselves.
-The comparison must pass on the unchanged copy and fail on a copy with one
-link register 12 ps late, one left out of ``htb_clock_arrivals.tsv``, one
-arrival that cannot be read, and one without that file. CI runs it.
 
 The views are built from the block's own checkout with the installed tools,
 and the tools that run each step are listed in the document Tools, kept

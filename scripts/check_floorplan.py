@@ -219,8 +219,12 @@ def main(def_path, flow_dir):
         if index < CORE_CHAINS:
             lengths.append(len(chain))
     check.result("chain balance", lengths and max(lengths) - min(lengths) <= 1, f"core chains of {min(lengths)} to {max(lengths)} flops")
-    missing = set(flops) - stitched
+    # The spare flops of the spare groups hold no state and must stay off every chain.
+    spares = {name for name in flops if re.match(r"spare_\d+_flop$", name)}
+    missing = set(flops) - spares - stitched
     check.result("chain coverage", not missing, "every scan flop on a chain" if not missing else f"{len(missing)} flops on no chain")
+    check.result("spare flops", not spares & stitched,
+                 f"{len(spares)} spare flops, off every chain" if not spares & stitched else f"{len(spares & stitched)} spare flops on a chain")
 
     print("floorplan check: " + ("PASS" if check.failures == 0 else f"FAIL ({check.failures})"))
     return 1 if check.failures else 0

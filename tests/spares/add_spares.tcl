@@ -64,8 +64,9 @@ if {$::env(STITCH)} {
     if {$chain_net eq "NULL"} { error "no scan flop on a chain" }
     set stitch [odb::dbNet_create $block spare_00_stitch]
 
-    # The ECO's read-back marks spares dont_touch, which forbids rewiring them.
+    # The flow keeps the spares and their tie nets from repair, which forbids rewiring them.
     $spare setDoNotTouch 0
+    [[$spare findITerm SCD] getNet] setDoNotTouch 0
     [$spare findITerm SCD] disconnect
     [$spare findITerm SCD] connect $chain_net
     [$spare findITerm Q] connect $stitch
@@ -75,3 +76,4 @@ if {$::env(STITCH)} {
 }
 
 write_db $::env(OUT_ODB)
+if {[info exists ::env(OUT_DEF)]} { write_def $::env(OUT_DEF) }
