@@ -939,3 +939,93 @@ in record 16.
      - ``layers`` names via4 and met5, and the masks that change are listed
        by the project's check and in record 16.
      - sign-off check ``frozen``, run 63
+
+Release 1.5 findings
+--------------------
+
+Release 1.5 is a new run of the flow from an RTL that holds the changes of
+Releases 1.2 and 1.4 and three mends of faults found in the RTL (R39 to R41).
+The locked testbench's config run and the work on the layout brought further
+findings (R42 to R46). The figures are in record 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - A descriptor two or four cycles behind one of its own flow took that
+       one's time and post levels and cleared its old bit. For a red one
+       those were its own refilled levels under its own profile, so a flow
+       with a descriptor in every slot, or every second slot, ignored a
+       ``FLOW_PROFILE`` write, a burst lowered and raised, rates raised and
+       an epoch change until the stream paused.
+     - serious
+     - A red descriptor hands on nothing. Time and levels come from the last
+       green or yellow descriptor two or four ahead, else from the table and
+       the tag, picked by the red compare of the one two ahead in its cycle
+       5.
+     - ``test=meter``, ``test=config``
+   * - R40
+     - A ``LINK_DEPTH`` read issued while an admission of the link was in
+       enqueue cycle 7 missed its write in the next cycle, and with a win's
+       write-back in the issue cycle returned the old depth minus one.
+     - moderate
+     - The read also takes the queue word written in the cycle after its
+       issue.
+     - ``test=config``
+   * - R41
+     - At ``NUM_LINKS`` = 512 the ingress compared the link ID with
+       ``9'(NUM_LINKS)``, which is 0, so every descriptor was malformed, and
+       the shaper's old-bit guard took every link as old.
+     - serious
+     - Both compares are 10 bits wide. The coverage exclusion of the guard
+       names the new text, and its reason holds at 512 links too.
+     - ``make links512``
+   * - R42
+     - The locked testbench's config run sends flow 7 in one slot of two
+       through ``FLOW_PROFILE`` and ``LINK_SHAPE`` writes. Its model meters
+       each descriptor accepted inside a write's window with the old value
+       and leaves it unchecked, while the block may use either. The flow is
+       bound by its rate there, so the debits of the window move the
+       model's levels off the block's and later colors differ, on every RTL.
+     - moderate
+     - None in the design, which follows the interface specification. The
+       run stays failing and ``signoff/pending`` holds it. A copy of the
+       bench that accepts nothing inside those windows passes seeds 1 to 5
+       on both the mended and the released RTL.
+     - ``test=config``, record 17
+   * - R43
+     - With the mended meter one try of synthesis gave a layout with
+       1,000,740 um2 of cells, over the limit.
+     - moderate
+     - Synthesis keeps the best of four tries by its estimate, which gave
+       988,758 um2 without the spares and 990,471 um2 with them.
+     - runs 67 to 69
+   * - R44
+     - Timing-driven placement left ten ``hwdata`` inputs on buffers beside
+       their logic, 620 to 700 um from the pins, and the views read up to
+       24 ps more hold slack than the block has there.
+     - moderate
+     - Such a buffer moves to its pin before the repairs, and every input
+       port's net is kept from repair.
+     - ``make handoff-compare``, runs 71 and 72
+   * - R45
+     - The tree builder placed ``clk``'s root 170 um from its pin, and the
+       views read 19 ps more setup slack than the block has at every input
+       of ``clk`` at ss_100C_1v60.
+     - moderate
+     - Both roots move to their pins after the tree is built.
+     - ``make handoff-compare``, run 73
+   * - R46
+     - A new tree moves the link registers' mean clock delay by 205 ps at
+       ss_100C_1v60 against Release 1.4, more than the 50 ps that a chip
+       balanced to Release 1.4 can absorb without a new balance.
+     - moderate
+     - The integration notes give the new figures and their effect on the
+       link margins, and ``make handoff-check`` records them.
+     - ``make handoff-check``, integration notes

@@ -75,6 +75,14 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 63    16      sign-off         sign-off, whole   +0.050     0         +0.113     n/a       0     89,740  57%
 64    16      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
 65    16      sign-off         release sign-off  +0.050     0         +0.113     n/a       0     89,740  57%
+66    17      GDS              extraction        +0.023     0         +0.103     n/a       n/a   87,691  n/a
+67    17      GDS              extraction        +0.002     0         +0.130     n/a       n/a   88,523  n/a
+68    17      GDS              extraction        +0.013     0         +0.123     n/a       n/a   87,634  n/a
+69    17      GDS              sign-off          +0.252     0         +0.116     n/a       0     87,512  n/a
+70    17      GDS              global routes     -0.803     -41.9     +0.091     n/a       n/a   90,860  n/a
+71    17      GDS              sign-off          +0.241     0         +0.120     n/a       n/a   87,936  n/a
+72    17      GDS              sign-off          +0.249     0         +0.082     n/a       n/a   86,827  n/a
+73    17      GDS              sign-off          +0.241     0         +0.081     n/a       n/a   86,810  n/a
 ====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -139,3 +147,10 @@ GDS, which a second run of the stage had removed. Run 63 is the whole sign-off w
 ``aadf5a8``, stopped after Release 1.4's sign-off passed because CI of that commit had failed.
 Run 65 is the release sign-off of commit ``a1e2e2f``, stopped after the sign-offs of Release 1.4
 and 1.1 passed, as Release 1.3's began.
+Runs 66 to 73 are Release 1.5 (record 17), each a run of the whole flow from synthesis. Run 66
+is the RTL with the changes of Releases 1.2 and 1.4 and the meter as it was, run 67 adds the
+three mends, and run 68 synthesis with the best of four tries. Run 69 adds the 24 spare groups,
+and its sign-off slack, router violations and cell area come from sign-off's layout and slack
+checks. Run 70 kept every port buffer from repair and is given at global routes. Run 71 held
+only the input ports' nets, run 72 also moved the inputs' buffers to their pins, and run 73
+moved both clock roots to their pins; their slack is sign-off's slack check.

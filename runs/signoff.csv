@@ -4,19 +4,19 @@ htb,bench_dequeue_cycles_per_descriptor,2
 htb,bench_enqueue_cycles_per_descriptor,2
 htb,bench_output_latency_cycles,5
 htb,bench_verdict_latency_cycles,7
-htb,cell_area_um2,990357
+htb,cell_area_um2,993828
 htb,core_area_um2,6.5317e+06
 htb,die_area_um2,6.64345e+06
 htb,excepted_endpoints,354
 htb,exceptions,16
-htb,hold_slack_ns,0.113291
+htb,hold_slack_ns,0.081264
 htb,max_delays_ns,9.615
 htb,period_ns,9.615
-htb,power_mw,172.471
-htb,setup_slack_ns,0.263593
-htb,synth_cells,73187
-htb,timed_endpoints,87122
-htb,wire_length_um,5.58808e+06
+htb,power_mw,171.311
+htb,setup_slack_ns,0.2411
+htb,synth_cells,73497
+htb,timed_endpoints,86866
+htb,wire_length_um,5.54611e+06
 htb_eco,bench_cycles,7047
 htb_eco,bench_dequeue_cycles_per_descriptor,2
 htb_eco,bench_enqueue_cycles_per_descriptor,2
