@@ -969,7 +969,7 @@ findings (R42 to R46). The figures are in record 17.
        green or yellow descriptor two or four ahead, else from the table and
        the tag, picked by the red compare of the one two ahead in its cycle
        5.
-     - ``test=meter``, ``test=config``
+     - ``test=meter``, ``test=config`` (with the release's testbench)
    * - R40
      - A ``LINK_DEPTH`` read issued while an admission of the link was in
        enqueue cycle 7 missed its write in the next cycle, and with a win's
@@ -977,7 +977,7 @@ findings (R42 to R46). The figures are in record 17.
      - moderate
      - The read also takes the queue word written in the cycle after its
        issue.
-     - ``test=config``
+     - ``test=counters``
    * - R41
      - At ``NUM_LINKS`` = 512 the ingress compared the link ID with
        ``9'(NUM_LINKS)``, which is 0, so every descriptor was malformed, and
@@ -995,9 +995,12 @@ findings (R42 to R46). The figures are in record 17.
        model's levels off the block's and later colors differ, on every RTL.
      - moderate
      - None in the design, which follows the interface specification. The
-       run stays failing and ``signoff/pending`` holds it. A copy of the
-       bench that accepts nothing inside those windows passes seeds 1 to 5
-       on both the mended and the released RTL.
+       release's testbench follows each written meter value from every
+       cycle of the write's access, and passes the step on the mended RTL
+       and fails it on Release 1.4's. The locked copy keeps its model, and
+       ``signoff/pending`` holds both results. A copy of the locked bench
+       that accepts nothing inside those windows passes seeds 1 to 5 on both
+       RTLs.
      - ``test=config``, record 17
    * - R43
      - With the mended meter one try of synthesis gave a layout with

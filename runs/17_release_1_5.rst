@@ -61,7 +61,7 @@ alone mended for the shaper's part:
        across ten forward ``TIME`` loads, two of which change the flow
        epoch; each at one and at two slots between descriptors
      - ``test=meter``
-     - 232 errors, the first ``handle 03c6 (flow 70 link 251 wire 84)
+     - 240 errors, the first ``handle 03c6 (flow 70 link 251 wire 84)
        dropped, model predicts GREEN``
      - pass
    * - ``LINK_DEPTH[257]`` read with its address phase swept across an
@@ -80,7 +80,9 @@ alone mended for the shaper's part:
      - pass
 
 Sign-off's bench check ran every run of the release's testbench in
-Verilator on Release 1.5's RTL and passed (run 74).
+Verilator on Release 1.5's RTL and passed (run 74). One Verilator build took
+1,355 s on four jobs, and the twelve runs 20.7 s together, the longest
+priority (5.6 s) and wrap (4.1 s).
 
 The config run
 --------------
@@ -117,7 +119,7 @@ from every cycle of the write's access: each alignment of the time base that
 still waits for the new value is split at every descriptor whose charge the
 write changes, and the copies that agree after the response are merged. With
 it the step passes seeds 1 to 5 on Release 1.5's RTL and fails on Release
-1.4's, with 21, 12, 24 and 14 errors on seeds 1 to 4 (seed 5 passes), so it
+1.4's, with 19, 12, 23 and 14 errors on seeds 1 to 4 (seed 5 passes), so it
 now finds the meter fault that the cut to one descriptor in ten had hidden.
 The locked testbench keeps its model, and ``signoff/pending`` lists the
 step's failure on the released RTL and on the locked testbench.
@@ -227,10 +229,30 @@ Not checked
 -----------
 
 * The earlier mutant draws (``--seed 2`` and ``--seed 3``) were not taken
-  on this RTL, and the age tag, slot reuse and link pacing tests ran in CI
-  only.
+  on this RTL. The age tag, slot reuse and link pacing tests passed on it and
+  failed on each of their ten mutants, as they must.
 * The locked testbench's config step fails on the mended RTL with the
   locked model, for the cause above. That failure is the bench's and stays
   listed.
 * The ECO and metal stages were not run on this layout, and Releases 1.2 to
   1.4 were not rebuilt.
+* The epoch case uses bursts of 940 bytes, not the 1,000 of the fault's
+  first description: with 1,000 the slow refill reaches one frame inside a
+  ``TIME`` load's window, where the model cannot tell which time base
+  metered it. Frames accepted inside write and load windows are made larger
+  than the bursts, so they are red either way.
+* The ``LINK_DEPTH`` case counts its leads from the cycle in which the bench
+  drives ``htrans``, so the failing reads show as 6 and 7 cycles before the
+  admission, where the fault's description counts 1 to 3 core cycles from the
+  address phase.
+* The release's model needs its own ``TIME`` load under traffic, because the
+  locked model's load first advances each alignment to its landing cycle,
+  behind descriptors metered during the access. It holds as long as no epoch
+  boundary falls inside the access.
+* The locked ``reset_both`` run reads ``LINK_DEPTH[5]`` while queued traffic
+  still runs after the resets. An intermediate version of the release's
+  testbench that moved write timing by a cycle failed seed 3 there with the
+  block right, so a later change of write timing can expose it again.
+* With the release's testbench the config step fails on four of five seeds
+  on Release 1.4's RTL, not on all five, and the meter run catches the fault
+  on every seed.
