@@ -225,6 +225,27 @@ on the RTL and the netlist, equivalence (EQUIVALENT in 13 s), the floorplan,
 the withdrawn macro, the macro input slew (0.347 ns at ss_100C_1v60 against
 0.5 ns), the hand-off views and ``make links512``.
 
+Release
+-------
+
+Run 75 is ``make signoff SIGNOFF_ARGS="--release -j 8"`` in a clean clone of
+commit ``147afdb`` with an empty build folder, 2,113 s on 8 cores. It rebuilt
+run 73's final DEF byte for byte (digest
+``60b86c1455ef34b572a07077fbefe0c0843035d5680c6c6f8e3ad7d90aae5366``), passed
+the project's own checks (equivalence in 10 s) and ``make links512``, and
+gave SIGNOFF PASS with 31 checks, the record's 20 figures matched, with the
+committed testbench. The hand-off views then passed ``make handoff-check``
+and ``make handoff-compare``. CI of the same commit, a fresh clone with an
+empty home folder on 7 cores, passed all 19 steps in 1,455 s, with the build
+at most 4,146 MB.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 1202 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS htb: 31 passed; not applicable: frozen, levels, faults
+
 Not checked
 -----------
 

@@ -83,6 +83,8 @@ Run   Record  Stage reached    Timing from       WNS (ns)   TNS (ns)  Hold (ns) 
 71    17      GDS              sign-off          +0.241     0         +0.120     n/a       n/a   87,936  n/a
 72    17      GDS              sign-off          +0.249     0         +0.082     n/a       n/a   86,827  n/a
 73    17      GDS              sign-off          +0.241     0         +0.081     n/a       n/a   86,810  n/a
+74    17      sign-off         sign-off, whole   +0.241     0         +0.081     n/a       0     86,810  57%
+75    17      sign-off         release sign-off  +0.241     0         +0.081     n/a       0     86,810  57%
 ====  ======  ===============  ================  =========  ========  =========  ========  ===== ======  =====
 
 Runs 3 to 6 share the placement of run 2. Runs 7 and 8 were placed again with the wider soft
@@ -153,4 +155,6 @@ three mends, and run 68 synthesis with the best of four tries. Run 69 adds the 2
 and its sign-off slack, router violations and cell area come from sign-off's layout and slack
 checks. Run 70 kept every port buffer from repair and is given at global routes. Run 71 held
 only the input ports' nets, run 72 also moved the inputs' buffers to their pins, and run 73
-moved both clock roots to their pins; their slack is sign-off's slack check.
+moved both clock roots to their pins; their slack is sign-off's slack check. Run 74 is the whole
+sign-off of run 73's layout with ``--record``, and run 75 the release sign-off from a clean clone
+of commit ``147afdb``, which rebuilt run 73's layout byte for byte.
