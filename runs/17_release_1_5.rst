@@ -249,9 +249,12 @@ at most 4,146 MB.
 Not checked
 -----------
 
-* The earlier mutant draws (``--seed 2`` and ``--seed 3``) were not taken
-  on this RTL. The age tag, slot reuse and link pacing tests passed on it and
-  failed on each of their ten mutants, as they must.
+* The mutant draws of ``--seed 2`` and ``--seed 3`` (``signoff run
+  signoff/htb.toml --only mutants --seed N`` on this RTL) catch 27 of 30 and
+  16 of 20, and 28 of 30 and 15 of 20, as on Release 1.1's RTL. No test was
+  added for their survivors, and whether each is one that the project's own
+  tests kill was not checked. The age tag, slot reuse and link pacing tests
+  passed on this RTL and failed on each of their ten mutants, as they must.
 * The locked testbench's config step fails on the mended RTL with the
   locked model, for the cause above. That failure is the bench's and stays
   listed.
